@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))"
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan global-place place cts route final gds layout-image routed-image flow-ci check-floorplan check-floorplan-fails \
+.PHONY: all synth floorplan global-place place cts route eco final gds layout-image routed-image flow-ci check-floorplan check-floorplan-fails \
 	regfile-report regfile-report-fails clock-report clock-report-fails ir-check ir-check-fails signoff \
 	clean-flow model-check cases bench-signoff early-signoff ci
 
@@ -85,9 +85,13 @@ route: cts
 	$(call run_stage,5_1_global_route,global_route.tcl,$(BUILD)/4_1_cts.odb flow/global_route.tcl flow/route_layers.tcl $(COMMON))
 	$(call run_stage,5_2_detail_route,detail_route.tcl,$(BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/route_layers.tcl $(COMMON))
 
+# timing repair on extracted parasitics, with the changed nets routed again
+eco: route
+	$(call run_stage,5_3_eco,eco.tcl,$(BUILD)/5_2_detail_route.odb flow/eco.tcl flow/route_layers.tcl $(COMMON))
+
 # final database, DEF, netlist and extracted timing
-final: route
-	$(call run_stage,6_final,final.tcl,$(BUILD)/5_2_detail_route.odb flow/final.tcl $(COMMON))
+final: eco
+	$(call run_stage,6_final,final.tcl,$(BUILD)/5_3_eco.odb flow/final.tcl $(COMMON))
 
 gds: final
 	@sum=$$(cat $(BUILD)/6_final.def flow/stream_gds.py | sha256sum | cut -d" " -f1) || exit 1; \
@@ -155,9 +159,12 @@ clock-report-fails: place
 	fi
 	@grep "FAIL core_clk drives" $(BUILD)/clock_report_case.log
 
-# static IR drop fed from the chip's TopMetal2 mesh
+# static IR drop fed from the chip's TopMetal2 mesh, with the workload's
+# activity from the sign-off run
+SIGNOFF_OUT ?= build/signoff/full
+REPORT_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 ir-check: final
-	REPORT_DESIGN=$(ROUTED_ODB) REPORT_SPEF=$(ROUTED_SPEF) $(OPENROAD) scripts/ir_check.tcl
+	REPORT_DESIGN=$(ROUTED_ODB) REPORT_SPEF=$(ROUTED_SPEF) REPORT_ACTIVITY=$(REPORT_ACTIVITY) $(OPENROAD) scripts/ir_check.tcl
 
 # the check must reject a design without a power grid
 ir-check-fails:
@@ -189,7 +196,7 @@ bench-signoff:
 # checks. Every part runs, and the target fails if any of them failed.
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for check in check-floorplan check-floorplan-fails clock-report clock-report-fails \
 		regfile-report regfile-report-fails ir-check ir-check-fails scan-check scan-check-fails xcheck xcheck-fails; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \

@@ -428,32 +428,35 @@ Clock gates are instantiated through one wrapper with the test enable on ``scan_
 Floorplan
 ---------
 
-The die is a rectangle of 1.4:1, derived from the synthesized netlist at every build until RTL freeze fixes it.
+The die is 2069.28 x 1477.98 um (3.058 mm2), a rectangle of 1.4:1, fixed at RTL freeze.
+It was sized so that the frozen netlist fills 52% of the core less the keep-out.
 Utilization is the area of the synthesized cells before scan replacement, without the buffers that synthesis inserts, plus the macro area, over the core area less the keep-out.
-It is 52% at floorplan.
 The keep-out takes the north-east quarter of the die's width by a third of its height, so the usable core is close to 11/12 of the core.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value (run r02)
-   * - synthesized cell area
-     - 507,439 um2
+     - value
+   * - synthesized cell area, frozen netlist
+     - 507,517 um2
    * - macro area, four 512x32 and four 512x64
      - 4 x 79,720 + 4 x 150,102 = 919,289 um2
-   * - core area less keep-out at 52%
-     - 2,743,709 um2
    * - die
      - 2069.28 x 1477.98 um, with the core 10.08 um in from the sides and 11.34 um from the top and bottom
+   * - core
+     - 2049.12 x 1455.30 um, 2,982,084 um2
    * - keep-out
      - x from 1551.96 um, y from 985.32 um
+   * - core less keep-out
+     - 2,737,940 um2
+   * - utilization at floorplan
+     - 52.1%
 
-The four reference and loopback banks form a stack on the west edge and the four statistics memories a stack on the east edge, each with its pin edges facing 80 um channels that open toward the centre.
-From the bottom a stack is MX, channel, R0, then back to back MX, channel, R0, so its height is 4 x 191.34 + 2 x 80 = 925.36 um.
-The east stack must fit under the keep-out, which needs two thirds of the die height to be at least the core's bottom margin plus the stack plus 10 um, that is 946.70 um.
-The die of run r02 gives 985.32 um.
-If a smaller netlist fails this test, the channels narrow toward 70 um.
+The four reference and loopback banks form a stack on the west edge and the four statistics memories a stack on the east edge, each with its pin edges facing a channel that opens toward the centre.
+From the bottom a stack is MX, channel, R0, then back to back MX, channel, R0.
+The channels start at 80 um and are narrowed until their pin edges clear the supply rails of the rows, which gives 78.56 um for the lower and 79.38 um for the upper channel, so a stack is 4 x 191.34 + 78.56 + 79.38 = 923.30 um high.
+The east stack must fit under the keep-out, which needs two thirds of the die height to be at least the core's bottom margin plus the stack plus 10 um, that is 944.64 um against the 985.32 um that the die gives.
 The stacks have no halo on their top edges, which carry no pins.
 
 The A_DOUT capture flip-flops and the SRAMs' tie cells are placed in the channels at the pins that they serve.
@@ -469,3 +472,9 @@ Clock tree
 
 Both trees are built under the kit's fanout limit of 8.
 Clock gates are instantiated through ``iqc_clock_gate`` with the test enable on ``scan_en``, and the tree balances the gated branches against the free ones.
+
+RTL freeze
+----------
+
+The RTL is frozen at the register-port copy stage of design review item D2 (the RTL of runs r04 to r06), with the die given under Floorplan.
+A later change to ``rtl/`` needs a reason from a report, a review item or a failing test, and the design review records it with that reason.

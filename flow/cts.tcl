@@ -77,6 +77,11 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 remove_buffer_chains
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+# Hold buffers can drive long wires, such as those into the statistics SRAMs
+# (run r05: 8 pins over 300 fF at sign-off), so capacitance and slew are
+# repaired again after them, and hold once more for what that speeds up.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 detailed_placement
 check_placement -verbose

@@ -32,28 +32,16 @@ lassign [cell_area $block] cell_area macro_area
 puts [format "cell area %.0f um2 (%.0f with mapping buffers), macro area %.0f um2" \
   $cell_area $mapped_area $macro_area]
 
-# Size the die for 52% of the core less the keep-out, at 1.4:1. The keep-out is
-# a quarter of the die width by a third of its height in the northeast corner.
-set target_utilization 0.52
-set aspect 1.4
+# The outline was fixed at RTL freeze. It gave 52% of the core less the
+# keep-out at 1.4:1 for the frozen netlist (specification, Floorplan); the
+# keep-out is a quarter of the die width by a third of its height in the
+# northeast corner.
+set die_width 2069.28
+set die_height 1477.98
 set margin_x 10.08
 set margin_y 11.34
-set row_height 3.78
-set site_width 0.48
-set needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set low 100.0
-set high 10000.0
-while {$high - $low > 0.01} {
-  set height [expr {($low + $high) / 2}]
-  set width [expr {$aspect * $height}]
-  set free [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) \
-    - ($width / 4 - $margin_x) * ($height / 3 - $margin_y)}]
-  if {$free < $needed} { set low $height } else { set high $height }
-}
-set core_height [expr {round(($high - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

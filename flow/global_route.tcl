@@ -10,12 +10,17 @@ global_route -congestion_report_file $build_dir/5_1_global_route_congestion.rpt 
 estimate_parasitics -global_routing
 report_corners
 
-# Repair with routed parasitics, by sizing first
-repair_design -slew_margin 20 -cap_margin 20
+# Repair with routed parasitics, by sizing first. Slews are held to 0.8 ns,
+# well inside the Liberty limit: in run r05 a single o21ai_1 drove 70 fF at
+# 1.07 ns into the CMAC result register and took 0.88 ns plus 0.58 ns of
+# setup time, which repair_timing left alone.
+set_max_transition 0.8 [current_design]
+repair_design -slew_margin 0 -cap_margin 20
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_design -slew_margin 0 -cap_margin 20
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 global_route -start_incremental
 detailed_placement

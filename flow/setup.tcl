@@ -101,3 +101,32 @@ proc remove_buffer_chains {} {
   }
   puts "removed [llength $names] buffers in rebuffer chains"
 }
+
+# Extraction as sign-off does it: the kit's OpenRCX rules and the technology
+# LEF's cut resistances (Via3's is commented out there and takes the 20 ohm of
+# Via2 and Via4). Extraction changes the routed wires in memory, so the
+# database must be written before it, and a session that routes again
+# extracts in a child process (flow/extract.tcl).
+proc extract_spef {spef} {
+  set tech [ord::get_db_tech]
+  set saved {}
+  foreach {name ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set layer [$tech findLayer $name]
+    dict set saved $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $spef
+  dict for {name ohms} $saved { [$tech findLayer $name] setResistance $ohms }
+}
+
+# The slow corner takes 1.12 times and the fast corner 0.88 times the
+# extracted capacitance, set by the SPEF's capacitance unit as in sign-off.
+proc read_corner_spefs {spef} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed -e "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $spef > $scaled
+    read_spef -corner $corner $scaled
+  }
+}

@@ -45,14 +45,16 @@ if {[$block findBTerm core_clk] ne "NULL"} {
     estimate_parasitics -placement
   }
 
-  # Until the workload's activity is annotated, every net toggles in a fifth
-  # of the clock cycles. Activity propagated from the inputs is no estimate
-  # here, since it grows through the multipliers' XOR trees to over 30
-  # toggles a cycle.
-  if {[info exists ::env(REPORT_VCD)]} {
-    read_vcd -scope $::env(REPORT_VCD_SCOPE) $::env(REPORT_VCD)
+  # The workload's switching activity is the one that the sign-off run
+  # simulated and wrote for its power figure (its activity/activity.tcl),
+  # which sets each pin's activity when sourced. Without it there is no
+  # figure: an assumed activity read VSS 2.04% at 106 mW in run r04, against
+  # 29.1 mW on the workload.
+  if {![info exists ::env(REPORT_ACTIVITY)] || ![file readable $::env(REPORT_ACTIVITY)]} {
+    fail "no workload activity (REPORT_ACTIVITY): run the sign-off first"
   } else {
-    set_power_activity -global -activity 0.2
+    namespace eval ::so {}
+    source $::env(REPORT_ACTIVITY)
   }
   report_power -digits 3
 }

@@ -1,0 +1,104 @@
+source flow/setup.tcl
+read_db $build_dir/5_2_detail_route.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+source flow/route_layers.tcl
+
+# Timing repair on the routed design, with the parasitics extracted as sign-off
+# extracts them. The global-route estimate read setup 0.36 ns worse than
+# extraction in run r05, and repair against it left paths that sign-off
+# missed, so the last repair is made here on extracted wires.
+set ::env(EXTRACT_DB) $build_dir/5_2_detail_route.odb
+set ::env(EXTRACT_SPEF) $build_dir/5_3_eco_before.spef
+exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/extract.tcl >& $build_dir/5_3_eco_extract.log
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Placement estimates are made first so that the nets that the repair changes
+# are estimated from their Steiner trees. Without them such nets took wire
+# load models, which have no wire here, and a path repaired to +0.058 ns read
+# -0.191 ns once routed.
+estimate_parasitics -placement
+read_corner_spefs $build_dir/5_3_eco_before.spef
+puts "before the repair:"
+report_corners
+
+# slews held as at global route
+set_max_transition 0.8 [current_design]
+repair_design -slew_margin 0 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3
+puts "after the repair, changed nets estimated:"
+report_corners
+
+# Only new and resized cells move: the others are locked while they are
+# legalized.
+set locked {}
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed_insts $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Every signal net on a new, resized or moved cell loses its wires and is
+# routed again.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed_insts $inst
+  }
+}
+set nets [dict create]
+foreach inst [lsort -unique $changed_insts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "[llength [lsort -unique $changed_insts]] cells changed, [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+set route_args [list -output_drc $build_dir/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 3
+  filler_placement $fill_cells
+  detailed_route {*}$route_args
+  incr rounds
+}
+if {[check_antennas]} {
+  error "antenna violations remain after $rounds rounds of repair"
+}
+if {![design_is_routed]} {
+  error "design has unrouted nets"
+}
+global_connect
+
+write_db $build_dir/5_3_eco.odb
