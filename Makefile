@@ -1,5 +1,5 @@
 DESIGN := skylark_iqc
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc

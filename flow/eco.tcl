@@ -31,12 +31,18 @@ read_corner_spefs $build_dir/5_3_eco_before.spef
 puts "before the repair:"
 report_corners
 
-# slews held as at global route
-set_max_transition 0.8 [current_design]
-repair_design -slew_margin 0 -cap_margin 20
+# Only the Liberty limits hold here, with margins for the wires that are
+# routed again. The 0.8 ns slew of global route touched 379 cells in run r07
+# where setup already met, and such a change of about 1,400 cells in run r06
+# kept incremental global routing busy for half an hour. Hold buffers in front
+# of the SRAM data inputs broke their 0.595 ns slew limit once routed (run
+# r07), so the design is repaired again after hold.
+repair_design -slew_margin 15 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3
+repair_design -slew_margin 15 -cap_margin 20
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 puts "after the repair, changed nets estimated:"
 report_corners
 
