@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 source flow/route_layers.tcl
+source flow/electrical.tcl
 
 # Timing repair on the routed design, with the parasitics extracted as sign-off
 # extracts them. The global-route estimate read setup 0.36 ns worse than
@@ -43,6 +44,9 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3
 repair_design -slew_margin 15 -cap_margin 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+foreach corner {slow fast} {
+  puts "$corner: [repair_routed_electrical $corner] pins repaired on routed wires"
+}
 puts "after the repair, changed nets estimated:"
 report_corners
 

@@ -17,6 +17,8 @@ write_verilog $build_dir/6_final.v
 extract_spef $build_dir/6_final.spef
 read_corner_spefs $build_dir/6_final.spef
 report_corners
+source flow/electrical.tcl
+foreach corner {slow fast} { report_electrical $corner }
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -format end
 report_clock_skew -digits 3
