@@ -83,11 +83,11 @@ cts: place
 # global route with antenna repair, then fill and detailed route
 route: cts
 	$(call run_stage,5_1_global_route,global_route.tcl,$(BUILD)/4_1_cts.odb flow/global_route.tcl flow/route_layers.tcl $(COMMON))
-	$(call run_stage,5_2_detail_route,detail_route.tcl,$(BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/route_layers.tcl $(COMMON))
+	$(call run_stage,5_2_detail_route,detail_route.tcl,$(BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/route_layers.tcl flow/route_detail.tcl $(COMMON))
 
 # timing repair on extracted parasitics, with the changed nets routed again
 eco: route
-	$(call run_stage,5_3_eco,eco.tcl,$(BUILD)/5_2_detail_route.odb flow/eco.tcl flow/route_layers.tcl flow/electrical.tcl $(COMMON))
+	$(call run_stage,5_3_eco,eco.tcl,$(BUILD)/5_2_detail_route.odb flow/eco.tcl flow/route_layers.tcl flow/electrical.tcl flow/route_detail.tcl $(COMMON))
 
 # final database, DEF, netlist and extracted timing
 final: eco

@@ -5,6 +5,7 @@ read_constraints $func_sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 source flow/route_layers.tcl
 source flow/electrical.tcl
+source flow/route_detail.tcl
 
 # Timing repair on the routed design, with the parasitics extracted as sign-off
 # extracts them. The global-route estimate read setup 0.36 ns worse than
@@ -91,24 +92,7 @@ foreach net [dict values $nets] {
 puts "[llength [lsort -unique $changed_insts]] cells changed, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
 
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-set route_args [list -output_drc $build_dir/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3
-  filler_placement $fill_cells
-  detailed_route {*}$route_args
-  incr rounds
-}
-if {[check_antennas]} {
-  error "antenna violations remain after $rounds rounds of repair"
-}
-if {![design_is_routed]} {
-  error "design has unrouted nets"
-}
+route_with_antenna_repair $build_dir/5_3_eco_drc.rpt
 global_connect
 
 write_db $build_dir/5_3_eco.odb
