@@ -58,7 +58,7 @@ A second reading of the plan later added rows S1 to S5.
      - A block IR drop of just under 3% fed at its own pins leaves nothing for the chip's mesh.
      - minor
      - The project's own check feeds the grid at the crossings of a chip TopMetal2 mesh and holds the block to 1.5%, and the integration notes give the chip the other 1.5%.
-     - run r04: sign-off fed over the pins reads VDD 0.10% and VSS 0.12%; the own check from a 150 um mesh reads VSS 2.04% on an estimated power 3.6 times the workload's, and stays open until it reads the workload's activity
+     - run r10: sign-off fed over the pins reads VSS 0.091% and VDD 0.072%; run r11: the own check fed from a 150 um mesh at the workload's activity (29.2 mW) reads VDD 0.24% and VSS 0.40%, under the 1.5% share
    * - S1
      - With N = 1 every pair's determinant is zero up to rounding, and a residue such as -82 is normalized into arbitrary taps that are sent as valid.
      - serious

@@ -476,5 +476,6 @@ Clock gates are instantiated through ``iqc_clock_gate`` with the test enable on 
 RTL freeze
 ----------
 
-The RTL is frozen at the register-port copy stage of design review item D2 (the RTL of runs r04 to r06), with the die given under Floorplan.
+The RTL is frozen at the register-port copy stage of design review item D2 (commit f05f389, the RTL of runs r04 to r10), with the die given under Floorplan.
+The full sign-off runs r09 and r10 in both modes found no miss whose fix needs an RTL change.
 A later change to ``rtl/`` needs a reason from a report, a review item or a failing test, and the design review records it with that reason.

@@ -5,6 +5,8 @@ Each row is one run of the flow on the full design.
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps uncertainty, and hold is at the fast corner.
 Area is the placed standard-cell area without the macros.
 
+``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
+
 .. list-table::
    :header-rows: 1
 
@@ -68,3 +70,63 @@ Area is the placed standard-cell area without the macros.
      - 0 router markers; DRC and LVS not rerun
      - not rerun
      - ``r05_signoff_scale.rst``
+   * - r06
+     - 3d2c994 and the ECO stage of 399ed03
+     - ECO, stopped in incremental global routing
+     - +0.041 (sign-off extraction, before the ECO)
+     - 0
+     - +0.014 (fast, before the ECO)
+     - 0
+     - not reached
+     - not reached
+     - ``r06_eco_slew.rst``
+   * - r07
+     - 399ed03
+     - GDS and full sign-off
+     - +0.314 (final stage, sign-off extraction)
+     - 0
+     - +0.031 (final stage, fast)
+     - 0
+     - 0 markers, KLayout DRC 0, LVS passes; 2 slew pins over
+     - 1,639,065 design area with macros
+     - ``r07_timing_closed.rst``
+   * - r08
+     - d0165d6
+     - GDS; its sign-off run was lost with the build machine
+     - +0.271 (final stage)
+     - 0
+     - +0.054 (final stage, fast)
+     - 0
+     - not read
+     - 1,635,698 design area with macros
+     - ``r09_full_signoff.rst``
+   * - r09
+     - d0165d6
+     - GDS, full sign-off and own checks, SIGNOFF OPEN
+     - +0.271 (sign-off)
+     - 0
+     - +0.023 (sign-off, shift fast)
+     - 0
+     - 0 markers, KLayout DRC 0, LVS passes; 4 slew pins and 1 capacitance pin over
+     - 716,409 placed cells
+     - ``r09_full_signoff.rst``
+   * - r10
+     - 564da5e
+     - GDS, full sign-off with --record, SIGNOFF PASS
+     - +0.271 (sign-off)
+     - 0
+     - +0.023 (sign-off, shift fast)
+     - 0
+     - 0 markers, KLayout DRC 0, LVS passes, electrical clean
+     - 716,458 placed cells
+     - ``r10_signed_off.rst``
+   * - r11
+     - 6f30173
+     - detailed route to GDS (DEF identical to r10's), make signoff
+     - see r10
+     - 0
+     - see r10
+     - 0
+     - see r10
+     - 716,458 placed cells
+     - ``r10_signed_off.rst``

@@ -4,37 +4,52 @@ Skylark-IQC is the transmit IQ-imbalance and LO-leakage calibration engine of a 
 It captures the transmitted reference and the feedback-receiver loopback, transforms both with a 1,024-point FFT, folds every bin pair into seven running sums, solves each pair's 2x2 least-squares system and returns 16 complex conjugate-path taps and an I/Q DC offset for the front end's widely linear prefilter.
 This repository takes it to a flat hard macro, `skylark_iqc`, on IHP SG13G2 at 122.88 MHz.
 
-The design is not signed off. It has been taken to a routed GDS and through full sign-off runs (r03, r04) and a partial one (r05); they leave setup, hold and capacitance misses open, and every miss is listed in `signoff/pending`.
+The full `signoff run signoff/skylark_iqc.toml` in both modes (`func`, `shift`) at the slow, typical and fast corners on the routed database and GDS of run r10 ends in SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record not applicable, the last because that run wrote the record).
+Run r11 rebuilt the layout from the committed flow with a byte-identical DEF, and `make signoff` on it ended in SIGNOFF PASS with 30 checks passed, the record check among them, and every own check passing (`runs/r10_signed_off.rst`).
+`signoff/pending` holds no sign-off item, only the bench's known weaknesses.
 
-![routed layout, run r04](runs/r04_routed.png)
+The RTL is frozen (see RTL freeze below).
+
+![routed layout, run r10](runs/r10_routed.png)
 
 ## Targets and results
 
+Every figure is sign-off's unless the last column says "own check".
+
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup at slow 1.08 V 125 C, max RC, 5% OCV, 250 ps uncertainty | 8.138 ns, slack >= 0 | WNS -0.234 ns, TNS -0.302 ns, 2 endpoints (sign-off slack check); r04, the last full run: -0.401 ns on 13 | r05 |
-| hold at the fast corner, min RC, 50 ps uncertainty | slack >= 0 | -0.013 ns, 2 SRAM A_DIN endpoints (sign-off slack check); r04: -0.058 ns on 7 | r05 |
-| control clock 50 MHz, register port 10 ns in and out | slack >= 0 | met (sign-off, every path on cfg_clk) | r04 |
-| scan shift mode, 25 MHz | slack >= 0 | setup met; hold -0.058 ns on the same SRAM inputs | r04 |
-| fold throughput at D = 127 | at most 18,432 cycles | 18,032 cycles (upper bound of the polled interval) | bench `workload` |
-| bit-exact results | every result equals the model | every bench run with a model case checks the 17 words and ILL_PAIRS bit-exactly, and all pass | bench |
-| utilization at floorplan | 52% | 52.1% (plan's definition) | r02 |
-| outline | 1.4:1 | 2069.28 x 1477.98 um | r02 |
-| keep-out, north-east quarter by third | empty | no rows, cells, wires or grid (floorplan check) | r04 |
-| routing and DRC | no overflow, no DRC | 0 global-route overflow, 0 router markers, 0 antenna violations; KLayout DRC 22 markers of M2.d on south-edge pin shapes | r04 |
-| LVS | clean | passes | r04 |
-| power, workload at 122.88 MHz, typical corner | reported | 29.1 mW | r04 |
-| static IR drop, fed over the TopMetal1 pins | 3% per rail | VDD 0.10%, VSS 0.12% | r04 |
-| static IR drop, fed from a 150 um chip TopMetal2 mesh | 1.5% per rail (project's share) | VDD 0.56%, VSS 2.04% at an estimated 106 mW, open until the check reads the workload's activity | r04 |
-| slew and capacitance | Liberty limits | 8 pins over 300 fF (worst 364.3 fF) and 4 over the slew limit at the slow corner | r05 |
-| cells | about 32,000 | 41,426 synthesized, 38,158 without synthesis buffers | r02 |
-| register file | report area and operand slack | 8,226 cells, 109,982 um2, worst operand path +0.321 ns (flow extraction) | r04 |
-| scan | full scan, nine chains, no chain mixing clocks | 4,081 flops on nine chains, shift passes through every chain | r04 |
+| compute clock, setup at slow 1.08 V 125 C, max RC, 5% OCV, 250 ps uncertainty | 8.138 ns, slack >= 0 | WNS +0.271 ns, TNS 0 (func); typical +3.196, fast +3.580 | r10 |
+| hold, every corner | slack >= 0 | func: slow +0.154, typical +0.104, fast +0.051 ns; TNS 0 | r10 |
+| control clock 50 MHz, register port 10 ns in and out | slack >= 0 | met at every corner (slack check, 42 of 42 items) | r10 |
+| scan shift mode, 25 MHz | slack >= 0 | setup +6.964 ns slow; hold +0.154 slow, +0.080 typical, +0.023 fast | r10 |
+| fold throughput at D = 127 | at most 18,432 cycles | 18,032 cycles | r10 (bench `workload`) |
+| bit-exact results | every result equals the model | every bench run with a model case checks the 17 words and ILL_PAIRS bit-exactly, and all pass; gate-level simulation of the synthesized netlist passes six tests from four initial states | r10 |
+| utilization at floorplan | 52% | 52.11% of the core less the keep-out (plan's definition) | r11, own check |
+| outline | 1.4:1 | 2069.28 x 1477.98 um, 3,058,354 um2 | r10 |
+| keep-out, north-east quarter by third | empty | no rows, cells, wires or grid | r11, own check |
+| routing and DRC | no overflow, no DRC | 0 global-route overflow, 0 router markers, 0 antenna violations, 0 KLayout DRC markers (862 rules; density not checked) | r10 |
+| LVS | clean | passes, SRAMs as black boxes | r10 |
+| slew, capacitance, fanout | Liberty limits | none over at any corner; worst slew 0.533 ns against 0.595 ns (SRAM data input, slow) | r10 |
+| power, workload at 122.88 MHz, typical corner | reported | 29.28 mW | r10 |
+| static IR drop, fed over the TopMetal1 pins | 3% per rail | VSS 0.091%, VDD 0.072% | r10 |
+| static IR drop, fed from a 150 um chip TopMetal2 mesh | 1.5% per rail (project's share) | VDD 0.24%, VSS 0.40% at the workload's activity | r11, own check |
+| clock tree | fanout at most 8 | core_clk slow insertion 2.222 to 2.644 ns, skew 0.422 ns; fast skew 0.152 ns; cfg_clk skew 0.049 ns; largest fanout 8 | r11, own check |
+| cells | about 32,000 | 41,371 synthesized, 38,064 logic cells; 50,309 placed with scan, tree, repair and tie cells | r10 |
+| register file | report area and operand slack | 8,293 cells, 111,468 um2, 670 flops, worst operand path +0.732 ns | r11, own check |
+| scan | full scan, nine chains, no chain mixing clocks | 4,081 flops on nine chains, shift passes through every chain on the final netlist | r11, own check |
+| verification | 90% of lines and branches | lines 99.7%, branches 98.4%; mutants 28 of 30, control 20 of 20 | r10 |
 
 ## Status
 
-Closed: specification, interface, design review, reference model, full RTL, self-checking bench with coverage and mutants in CI, constraints for both modes, the flow from synthesis to GDS, the scan shift check through all nine chains, and the four-state reset check.
-Open: setup, hold and capacitance at sign-off's parasitics (the flow now repairs against sign-off's capacitance scale, run r05), the M2.d markers on the south pins, the own IR check with the workload's activity, an ECO stage, and RTL freeze.
+Closed: specification, interface, design review, reference model, full RTL, self-checking bench with coverage and mutants in CI, constraints for both modes, the flow from synthesis through an ECO on sign-off's extraction to GDS, full sign-off in both modes (SIGNOFF PASS, run r10), the scan shift check through all nine chains, the four-state reset check, and RTL freeze.
+Open, listed in `signoff/pending`: four weaknesses of the bench (workload taps not compared with the model, DONE against BUSY checked by polling, COUNT checked bit by bit rather than at 256 folds, and two mutants that change nothing at the ports).
+Not checked: metal density (sign-off notes that its DRC leaves density out), and the inside of the SRAMs, which DRC and LVS take as black boxes.
+
+## RTL freeze
+
+The RTL is frozen at commit f05f389, the RTL of runs r04 to r11.
+The die is 2069.28 x 1477.98 um (3.058 mm2), which gives 52% utilization by the plan's definition, and it is fixed from now on.
+A later change to `rtl/` needs a reason from a report, a review item or a failing test.
 
 ## Tools
 
@@ -47,7 +62,9 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 runs the checks of continuous integration in about six minutes: the model's self-checks, the bench with coverage and mutants through `signoff run signoff/skylark_iqc.toml --only lock,design,bench,coverage,mutants`, the four-state reset check in Icarus and its failing case, the flow through global placement with its own failing checks and the floorplan check, and `signoff run --early` on the placed database.
 
 `make signoff` rebuilds every result to GDS from a clean checkout, runs the full `signoff run` and then the project's own checks: floorplan, clock skew and insertion delay, the register-file report, IR drop fed from the chip's mesh, the scan shift through every chain and the four-state reset check, each with its failing case.
-It takes about an hour and a half.
+From an empty build folder the flow to GDS took 33 minutes at the default 8 threads, and the sign-off run with the own checks 23 minutes at NUM_CORES=12 on the built layout (run r09).
+The flow's results repeat exactly at a fixed thread count, and every run record names its own; the runs from r08 on used 8.
+The IR check fed from the chip's mesh reads the workload's switching activity that the sign-off run writes (`build/signoff/full/activity/activity.tcl`), so it runs after sign-off.
 
 ## Layout of the repository
 
