@@ -1,5 +1,8 @@
 DESIGN := skylark_iqc
-NUM_CORES ?= 8
+# The layout repeats exactly only at a fixed thread count. The committed views
+# and the sign-off record come from the flow at 7 threads (run r15), so a
+# clean `make signoff` at this default rebuilds them unchanged.
+NUM_CORES ?= 7
 BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc

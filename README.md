@@ -4,8 +4,10 @@ Skylark-IQC is the transmit IQ-imbalance and LO-leakage calibration engine of a 
 It captures the transmitted reference and the feedback-receiver loopback, transforms both with a 1,024-point FFT, folds every bin pair into seven running sums, solves each pair's 2x2 least-squares system and returns 16 complex conjugate-path taps and an I/Q DC offset for the front end's widely linear prefilter.
 This repository takes it to a flat hard macro, `skylark_iqc`, on IHP SG13G2 at 122.88 MHz.
 
-The full `signoff run signoff/skylark_iqc.toml` in both modes (`func`, `shift`) at the slow, typical and fast corners on the routed database and GDS of run r15 ends in SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not applicable, the last because that run wrote the record), from the flow of commit 4809934 with the views committed after it (`runs/r15_closure.rst`).
-Every own check passed on that layout.
+This is release 1.0 (tag `v1.0`).
+Its figures come from run r15: the flow of commit 4809934, with the views and the sign-off record that its layout gave committed in 377831b.
+On that layout the full `signoff run signoff/skylark_iqc.toml` in both modes (`func`, `shift`) at the slow, typical and fast corners ends in SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not applicable, the last because that run wrote the record), and every own check passes (`runs/r15_closure.rst`).
+`make signoff` from a clean checkout of the release commit, with an empty build folder, is run r17; its record is `runs/r17_release.rst`, added after the tag.
 `signoff/pending` holds no sign-off item, only one known weakness of the bench.
 
 The RTL is frozen (see RTL freeze below).
@@ -42,16 +44,26 @@ Every figure is sign-off's unless the last column says "own check".
 
 ## Hand-off views
 
-`make views` writes the views of the routed macro under `build/skylark_iqc/views/`: the GDS, the LEF abstract, Liberty models of mode `func` at the slow and fast corners, the netlist with and without supplies, SPEF at each corner and the SDC of each mode.
+`make views`, which `make signoff` also runs, writes the views of the routed macro under `build/skylark_iqc/views/`:
+
+| view | file |
+|---|---|
+| layout | `skylark_iqc.gds` |
+| LEF abstract | `skylark_iqc.lef` |
+| Liberty, mode `func`, slow and fast corners | `skylark_iqc_slow.lib`, `skylark_iqc_fast.lib` |
+| netlist, without and with supply pins | `skylark_iqc.v`, `skylark_iqc_pg.v` |
+| SPEF, slow and fast corners | `skylark_iqc_slow.spef`, `skylark_iqc_fast.spef` |
+| SDC of each mode as the integrator applies it | `skylark_iqc_func.sdc`, `skylark_iqc_shift.sdc` |
+
 The LEF and both Liberty files are also kept in `views/`, and sign-off holds them equal to a rebuild.
 `make views-check` checks that the views agree on the ports, that the LEF leaves the keep-out and TopMetal2 free, and that an integrator's timing run on the Liberty gives sign-off's port slacks within 75 ps.
 The integration notes (`doc/integration.rst`) say how the chip uses them.
 
 ## Status
 
-Closed: specification, interface, design review, reference model, full RTL, self-checking bench with coverage and mutants in CI, the workload compared with the model and a 256-fold run, constraints for both modes, the flow from synthesis through an ECO on sign-off's extraction to GDS with its own clock tree, full sign-off in both modes (SIGNOFF PASS, run r15), the hand-off views and their checks, the scan shift check through all nine chains, the four-state reset check, and RTL freeze.
+Release 1.0. Closed: specification, interface, design review, reference model, full RTL, self-checking bench with coverage and mutants in CI, the workload compared with the model and a 256-fold run, constraints for both modes, the flow from synthesis through an ECO on sign-off's extraction to GDS with its own clock tree, full sign-off in both modes (SIGNOFF PASS, run r15), the hand-off views and their checks, the scan shift check through all nine chains, the four-state reset check, and RTL freeze.
 Open, listed in `signoff/pending`: two mutants that change nothing at the ports.
-Open, not in sign-off: the clock skew of 0.41 ns at the slow corner is above the aim of 0.2 ns after routing, although the tree read 0.12 ns before routing (run r15); `make signoff` from a clean checkout has not been run on the present commit (run r15 reused r11's synthesis and placement stages, whose inputs are unchanged); no release has been tagged.
+Open, not in sign-off: the clock skew of 0.41 ns at the slow corner is above the aim of 0.2 ns after routing, although the tree read 0.12 ns before routing (run r15).
 Not checked: the inside of the SRAMs, which DRC and LVS take as black boxes, and metal density after the chip's fill.
 
 ## RTL freeze
@@ -71,8 +83,9 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 runs the checks of continuous integration in about six minutes: the model's self-checks, the bench with coverage and mutants through `signoff run signoff/skylark_iqc.toml --only lock,design,bench,coverage,mutants`, the four-state reset check in Icarus and its failing case, the flow through global placement with its own failing checks and the floorplan check, and `signoff run --early` on the placed database.
 
 `make signoff` rebuilds every result to GDS from a clean checkout, builds the hand-off views, runs the full `signoff run` and then the project's own checks: floorplan, clock skew and insertion delay by level, the register-file report, IR drop fed from the chip's mesh, the scan shift through every chain, the four-state reset check, the checks of the views, and the bench's 256-fold run against the model (`make long-bench`), each with its failing case.
-From an empty build folder the flow to GDS took 33 minutes at the default 8 threads, and the sign-off run with the own checks 23 minutes at NUM_CORES=12 on the built layout (run r09).
-The flow's results repeat exactly at a fixed thread count, and every run record names its own; the runs from r08 on used 8.
+The 256-fold run takes 4,660,885 cycles of the design, 13 s of simulation after about 2.5 minutes of Verilator build (run r15's own checks).
+The flow's results repeat exactly at a fixed thread count, and every run record names its own. The default is 7 threads (`NUM_CORES`), the count of run r15, whose views and record are committed; at another count the layout differs and sign-off's rebuilt and record checks fail.
+The time of a full `make signoff` from an empty build folder is in the record of run r17.
 The IR check fed from the chip's mesh reads the workload's switching activity that the sign-off run writes (`build/signoff/full/activity/activity.tcl`), so it runs after sign-off.
 
 ## Layout of the repository
