@@ -526,6 +526,8 @@ Each clock gate is moved to the centre of its subtree and drives a single buffer
 A gate then enters the tree above it at the height of its own subtree, so that every register lies the same number of cells below the clock pin.
 The pin drives one root buffer beside it.
 Branches that reach their latest sink early are then slowed, from the root down, by a smaller buffer or a delay buffer at their input, until no branch is more than 30 ps early or no step helps.
+The balancing reads the wires from placement estimates. Once routed and extracted, those estimates prove wrong by an amount that differs from branch to branch (about 0.08 ns, one standard deviation, at the sinks), so the 0.12 ns of skew at the tree stage reads 0.41 ns at the slow corner after routing (run r15).
+Neither fixing the clock's layers (run r18) nor balancing once more on the extraction (run r19) lowered it, and the flow keeps the tree as described (design review item C5).
 
 The stock tree builder is not used.
 It built a binary tree under each of the 54 clock gates, took the gates as sinks of a separate tree and padded the faster tree with delay chains at the root, which gave 1,321 buffers on up to 16 levels (run r11).

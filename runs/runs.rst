@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design.
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps uncertainty, and hold is at the fast corner.
 Area is the placed standard-cell area without the macros.
 
-``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
+``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10 and again in run r15, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +180,33 @@ Area is the placed standard-cell area without the macros.
      - 0 markers, KLayout DRC 0
      - 716,710 placed cells
      - ``r15_closure.rst``
+   * - r17
+     - 477872e (v1.0), clean checkout
+     - ``make signoff`` from an empty build folder: GDS, views, full sign-off and own checks, SIGNOFF PASS; then ``--release``, SIGNOFF PASS
+     - +0.235 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 markers, KLayout DRC 0, LVS passes, electrical clean (layout of r15)
+     - 689,550 (sign-off)
+     - ``r17_release.rst``
+   * - r18
+     - 5128e97 with the clock on Metal4 and Metal5 (not committed)
+     - tree stage to GDS, own clock report; no sign-off
+     - +0.241 (ECO estimate)
+     - 0
+     - +0.052 (ECO estimate)
+     - 0
+     - not checked
+     - not read
+     - ``r18_skew_after_routing.rst``
+   * - r19
+     - 477872e with the tree balanced again in the ECO (not committed)
+     - ECO to GDS, own clock report; no sign-off
+     - +0.203 (ECO estimate)
+     - 0
+     - +0.051 (ECO estimate)
+     - 0
+     - not checked
+     - not read
+     - ``r18_skew_after_routing.rst``

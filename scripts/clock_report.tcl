@@ -65,8 +65,11 @@ foreach clock {core_clk cfg_clk} {
 }
 
 # Liberty's fanout limit of 8 on every net of the trees. The walk follows
-# buffers, inverters and clock gates from each clock port.
+# buffers, inverters and clock gates from each clock port. Antenna diodes that
+# the router's repair adds to a long clock net are not part of the tree's
+# fanout; they are counted apart (a net of run r18 had 8 loads and 3 diodes).
 set largest 0
+set diodes 0
 foreach clock {core_clk cfg_clk} {
   set pending [list [[$block findBTerm $clock] getNet]]
   set seen {}
@@ -78,9 +81,13 @@ foreach clock {core_clk cfg_clk} {
     set loads 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      incr loads
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      if {[string match sg13g2_antennanp* $master]} {
+        incr diodes
+        continue
+      }
+      incr loads
       if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -96,7 +103,7 @@ foreach clock {core_clk cfg_clk} {
   }
   puts "$clock tree: [dict size $seen] nets"
 }
-puts "largest clock fanout $largest"
+puts "largest clock fanout $largest, besides $diodes antenna diodes on the clock nets"
 
 # The tree by level from each clock pin: cells and their sizes, sinks, and
 # the slow corner's arrival spread at the sinks of each level. Each clock gate

@@ -4,10 +4,11 @@ Skylark-IQC is the transmit IQ-imbalance and LO-leakage calibration engine of a 
 It captures the transmitted reference and the feedback-receiver loopback, transforms both with a 1,024-point FFT, folds every bin pair into seven running sums, solves each pair's 2x2 least-squares system and returns 16 complex conjugate-path taps and an I/Q DC offset for the front end's widely linear prefilter.
 This repository takes it to a flat hard macro, `skylark_iqc`, on IHP SG13G2 at 122.88 MHz.
 
-This is release 1.0 (tag `v1.0`).
+Release 1.0 is tag `v1.0` (commit 477872e).
 Its figures come from run r15: the flow of commit 4809934, with the views and the sign-off record that its layout gave committed in 377831b.
 On that layout the full `signoff run signoff/skylark_iqc.toml` in both modes (`func`, `shift`) at the slow, typical and fast corners ends in SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not applicable, the last because that run wrote the record), and every own check passes (`runs/r15_closure.rst`).
-`make signoff` from a clean checkout of the release commit, with an empty build folder, is run r17; its record is `runs/r17_release.rst`, added after the tag.
+`make signoff` from a clean checkout of the release commit, with an empty build folder, ended in SIGNOFF PASS (31 passed, the record check included) with every own check passing, and rebuilt r15's layout (run r17, `runs/r17_release.rst`); `signoff run --release` on that layout passed the same 31 checks.
+Later commits add run records and count antenna diodes apart in the own clock report; they change no flow stage, view or sign-off setting.
 `signoff/pending` holds no sign-off item, only one known weakness of the bench.
 
 The RTL is frozen (see RTL freeze below).
@@ -63,7 +64,7 @@ The integration notes (`doc/integration.rst`) say how the chip uses them.
 
 Release 1.0. Closed: specification, interface, design review, reference model, full RTL, self-checking bench with coverage and mutants in CI, the workload compared with the model and a 256-fold run, constraints for both modes, the flow from synthesis through an ECO on sign-off's extraction to GDS with its own clock tree, full sign-off in both modes (SIGNOFF PASS, run r15), the hand-off views and their checks, the scan shift check through all nine chains, the four-state reset check, and RTL freeze.
 Open, listed in `signoff/pending`: two mutants that change nothing at the ports.
-Open, not in sign-off: the clock skew of 0.41 ns at the slow corner is above the aim of 0.2 ns after routing, although the tree read 0.12 ns before routing (run r15).
+Open, not in sign-off: the clock skew of 0.41 ns at the slow corner is above the aim of 0.2 ns after routing, although the tree read 0.12 ns before routing (run r15). The wire model that the tree is balanced on errs by branch by about 0.08 ns once routed; routing the clock on Metal4 and Metal5 (run r18, 0.43 ns) and balancing the routed tree again on the extraction (run r19, 0.40 ns) did not help and were not kept (`runs/r18_skew_after_routing.rst`).
 Not checked: the inside of the SRAMs, which DRC and LVS take as black boxes, and metal density after the chip's fill.
 
 ## RTL freeze
@@ -85,7 +86,7 @@ runs the checks of continuous integration in about six minutes: the model's self
 `make signoff` rebuilds every result to GDS from a clean checkout, builds the hand-off views, runs the full `signoff run` and then the project's own checks: floorplan, clock skew and insertion delay by level, the register-file report, IR drop fed from the chip's mesh, the scan shift through every chain, the four-state reset check, the checks of the views, and the bench's 256-fold run against the model (`make long-bench`), each with its failing case.
 The 256-fold run takes 4,660,885 cycles of the design, 13 s of simulation after about 2.5 minutes of Verilator build (run r15's own checks).
 The flow's results repeat exactly at a fixed thread count, and every run record names its own. The default is 7 threads (`NUM_CORES`), the count of run r15, whose views and record are committed; at another count the layout differs and sign-off's rebuilt and record checks fail.
-The time of a full `make signoff` from an empty build folder is in the record of run r17.
+From an empty build folder `make signoff` took 97 minutes at 7 threads: 66 to GDS, 1 for the views, 22 for the sign-off run and 9 for the own checks (run r17).
 The IR check fed from the chip's mesh reads the workload's switching activity that the sign-off run writes (`build/signoff/full/activity/activity.tcl`), so it runs after sign-off.
 
 ## Layout of the repository
