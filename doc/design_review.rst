@@ -117,5 +117,5 @@ A second reading of the plan later added rows S1 to S5, and the closure of the l
    * - C5
      - The tree is balanced on placement estimates of its wires, which err by branch once routed (standard deviation about 0.08 ns at the sinks): 0.124 ns of skew at the tree stage became 0.406 ns at the slow corner after routing and extraction (run r15).
      - minor
-     - Open. Routing the clock on Metal4 and Metal5 with the tree balanced for those layers gave 0.433 ns (run r18), and balancing the routed tree again on the extraction in one pass gave 0.396 ns (run r19); neither was kept. Hold and setup are met with the present tree.
+     - Open. Routing the clock on Metal4 and Metal5 with the tree balanced for those layers gave 0.433 ns (run r18), and balancing the routed tree again on the extraction gave 0.396 ns after one pass and 0.415 ns after two (run r19); neither was kept. Hold and setup are met with the present tree.
      - ``runs/r18_skew_after_routing.rst``; the clock report in every full run

@@ -64,7 +64,7 @@ The integration notes (`doc/integration.rst`) say how the chip uses them.
 
 Release 1.0. Closed: specification, interface, design review, reference model, full RTL, self-checking bench with coverage and mutants in CI, the workload compared with the model and a 256-fold run, constraints for both modes, the flow from synthesis through an ECO on sign-off's extraction to GDS with its own clock tree, full sign-off in both modes (SIGNOFF PASS, run r15), the hand-off views and their checks, the scan shift check through all nine chains, the four-state reset check, and RTL freeze.
 Open, listed in `signoff/pending`: two mutants that change nothing at the ports.
-Open, not in sign-off: the clock skew of 0.41 ns at the slow corner is above the aim of 0.2 ns after routing, although the tree read 0.12 ns before routing (run r15). The wire model that the tree is balanced on errs by branch by about 0.08 ns once routed; routing the clock on Metal4 and Metal5 (run r18, 0.43 ns) and balancing the routed tree again on the extraction (run r19, 0.40 ns) did not help and were not kept (`runs/r18_skew_after_routing.rst`).
+Open, not in sign-off: the clock skew of 0.41 ns at the slow corner is above the aim of 0.2 ns after routing, although the tree read 0.12 ns before routing (run r15). The wire model that the tree is balanced on errs by branch by about 0.08 ns once routed; routing the clock on Metal4 and Metal5 (run r18, 0.43 ns) and balancing the routed tree again on the extraction (run r19, 0.40 ns, and 0.42 ns after a second pass) did not help and were not kept (`runs/r18_skew_after_routing.rst`).
 Not checked: the inside of the SRAMs, which DRC and LVS take as black boxes, and metal density after the chip's fill.
 
 ## RTL freeze
