@@ -106,7 +106,8 @@ It reused r17's stages up to detailed routing.
 - The ECO legalized 488 changed cells and routed 631 nets again.
 - Routed (own clock report): slow 2.071 to 2.467 ns, skew 0.396 ns; fast skew 0.144 ns. The insertion delay rose by 0.27 ns, and the prediction did not hold once the changed nets were routed and extracted again.
 - ECO stage after its repair: setup +0.203 ns slow, hold +0.051 ns fast. No sign-off run was made on r19.
-- A second pass, the same ECO run again on r19's routed database (with the delay buffers' names made unique, since the first pass's names were taken), kept 495 steps, routed 685 nets again and gave slow 2.343 to 2.758 ns, skew 0.415 ns; fast skew 0.183 ns. The passes do not converge: each moves the insertion delay up by about 0.27 ns and leaves the skew near 0.4 ns, so what the balancing reads on the edited tree is not what the extraction of the routed edit gives. Why was not found.
+- A second pass, the same ECO run again on r19's routed database (with the delay buffers' names made unique, since the first pass's names were taken), kept 495 steps, routed 685 nets again and gave slow 2.343 to 2.758 ns, skew 0.415 ns; fast skew 0.183 ns. The passes do not converge: each moves the insertion delay up by about 0.27 ns and leaves the skew near 0.4 ns, so what the balancing reads on the edited tree is not what the extraction of the routed edit gives.
+- Where the first pass's prediction fails: the balanced tree as the balancing read it (r17's detailed route with its extraction, the 481 steps applied in a session of its own) was dumped pin by pin and compared with r19's final extraction. Sinks arrive 0.17 ns later than predicted on average at levels 12 to 15, and the error is made on the stages that touch the new delay buffers: the 503 such stages (the wire into a delay buffer, the buffer, and the wire out of it) read 0.018 ns early each on average (standard deviation 0.013 ns, worst 0.078 ns), the other 4,961 stages 0.002 ns (0.005 ns). The extraction has no node for a new buffer's pin on its parent's net, and the buffer's own net gets no estimate in this session, so the balancing sees almost no wire at each new buffer; the sinks behind several such buffers gather the error.
 
 The own clock report
 --------------------
@@ -119,5 +120,5 @@ What is left
 
 The skew is not at a floor of the sinks or of the floorplan: it is the error of the wire model that the tree is balanced on, which differs by branch by about 0.08 ns (one standard deviation) once routed.
 Balancing on the extraction in passes, each routing and extracting the changed nets again, did not converge in two passes (r19).
-Not tried: finding why a balanced edit reads 0.21 ns on the extraction it was made on and 0.40 ns once routed, and routing the tree before the signal nets with each level's layers fixed, so that the model's error is the same on every branch.
+Not tried: giving each net that the balancing edits a wire (an estimate from its Steiner tree, with the rest of the tree kept on the extraction) before the next step is judged, which the comparison above points to, and routing the tree before the signal nets with each level's layers fixed, so that the model's error is the same on every branch.
 Hold is met at every corner in both modes with the tree of release 1.0, and sign-off's slack check passes.
