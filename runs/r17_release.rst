@@ -1,5 +1,5 @@
-r17: make signoff from a clean checkout of release 1.0, SIGNOFF PASS
-======================================================================
+r17 and r20: make signoff from a clean checkout of release 1.0 and of main, SIGNOFF PASS
+=========================================================================================
 
 Run r17 is ``make signoff`` on a fresh clone of commit 477872e (tag ``v1.0``) with an empty build folder, at the default of 7 threads.
 It rebuilt every stage from synthesis to GDS, built the hand-off views, ran the full ``signoff run signoff/skylark_iqc.toml`` and then every own check with its failing case.
@@ -123,6 +123,14 @@ Views built (bytes)
    47765637 skylark_iqc_fast.spef
       95621 skylark_iqc_func.sdc
       95853 skylark_iqc_shift.sdc
+
+Run r20: the same on main after the release
+--------------------------------------------
+
+Run r20 is ``make signoff`` on a fresh clone of commit 2e1fbde (the release with the run records r17 to r19 and the clock report that counts antenna diodes apart) with an empty build folder, at 7 threads.
+It ended with exit status 0 in 88 minutes (59 to GDS): SIGNOFF PASS skylark_iqc, 31 passed, not applicable frozen, levels and faults, with the same figures line as above, and every own check passed with its failing case.
+Its final DEF and netlist are equal byte for byte to r17's.
+The clock report read the same tree as r17 (slow skew 0.406 ns, fast 0.187 ns) and "largest clock fanout 8, besides 2 antenna diodes on the clock nets".
 
 Left open
 ---------

@@ -210,3 +210,13 @@ Area is the placed standard-cell area without the macros.
      - not checked
      - not read
      - ``r18_skew_after_routing.rst``
+   * - r20
+     - 2e1fbde, clean checkout
+     - ``make signoff`` from an empty build folder, SIGNOFF PASS, own checks (layout of r15)
+     - +0.235 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 markers, KLayout DRC 0, LVS passes, electrical clean
+     - 689,550 (sign-off)
+     - ``r17_release.rst``

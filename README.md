@@ -8,7 +8,7 @@ Release 1.0 is tag `v1.0` (commit 477872e).
 Its figures come from run r15: the flow of commit 4809934, with the views and the sign-off record that its layout gave committed in 377831b.
 On that layout the full `signoff run signoff/skylark_iqc.toml` in both modes (`func`, `shift`) at the slow, typical and fast corners ends in SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not applicable, the last because that run wrote the record), and every own check passes (`runs/r15_closure.rst`).
 `make signoff` from a clean checkout of the release commit, with an empty build folder, ended in SIGNOFF PASS (31 passed, the record check included) with every own check passing, and rebuilt r15's layout (run r17, `runs/r17_release.rst`); `signoff run --release` on that layout passed the same 31 checks.
-Later commits add run records and count antenna diodes apart in the own clock report; they change no flow stage, view or sign-off setting.
+Later commits add run records and count antenna diodes apart in the own clock report; they change no flow stage, view or sign-off setting, and `make signoff` from a clean checkout of 2e1fbde, one of them, rebuilt the same layout and ended in SIGNOFF PASS with every own check passing (run r20).
 `signoff/pending` holds no sign-off item, only one known weakness of the bench.
 
 The RTL is frozen (see RTL freeze below).
