@@ -80,7 +80,7 @@ global-place: floorplan
 	$(call run_stage,3_1_global_place,global_place.tcl,$(BUILD)/2_5_pdn.odb flow/global_place.tcl flow/route_layers.tcl $(COMMON))
 
 place: global-place
-	$(call run_stage,3_2_repair,repair.tcl,$(BUILD)/3_1_global_place.odb flow/repair.tcl flow/sram_drivers.tcl $(COMMON))
+	$(call run_stage,3_2_repair,repair.tcl,$(BUILD)/3_1_global_place.odb flow/repair.tcl flow/spares.tcl flow/sram_drivers.tcl $(COMMON))
 	$(call run_stage,3_3_detail_place,detail_place.tcl,$(BUILD)/3_2_repair.odb flow/detail_place.tcl $(COMMON))
 
 # clock tree and the repair that follows it

@@ -38,14 +38,26 @@ if {$macro_count != 8} {
   error "design has $macro_count macros, the floorplan places 8"
 }
 
+# Two pairs meet top edge to top edge in each stack. The kit's SRAM layout
+# ends NWell at its top edge and Metal2 0.025 um inside it (scripts/sram_edges.py),
+# so abutted tops break NW.b1 and M2.b, as the kit's full deck found in release
+# 1.0. The widest spacing rule between shapes at those edges is NW.b1, 1.80 um
+# of PWell between NWells that may lie on different nets. The gap is rounded up
+# to whole rows, which leaves the upper pair's pin edge at the same place
+# against the cell rails as without it.
+set row_height 3.78
+set gap_rule 1.80
+set gap [expr {ceil($gap_rule / $row_height) * $row_height}]
+puts [format "gap between the pairs %.2f um (NW.b1 %.2f um, rounded up to whole rows)" $gap $gap_rule]
+
 # The east stack must clear the keep-out by 10 um. Channels narrow from 80 um
 # toward 70 um when the die is too low for the full stack.
 set macro_height [ord::dbu_to_microns [[[lindex $east_stack 0] getMaster] getHeight]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set keepout_bottom [expr {$die_height - $die_height / 3}]
-set room [expr {$keepout_bottom - 10.0 - $core_bottom}]
+set room [expr {$keepout_bottom - 10.0 - $core_bottom - $gap}]
 set channel [expr {min(80.0, floor(($room - 4 * $macro_height) / 2 / 0.42) * 0.42)}]
-set stack_height [expr {4 * $macro_height + 2 * $channel}]
+set stack_height [expr {4 * $macro_height + 2 * $channel + $gap}]
 puts [format "fit: two thirds of the die height %.2f um, core bottom %.2f + stack %.2f + 10 um = %.2f um" \
   [expr {2 * $die_height / 3}] $core_bottom $stack_height [expr {$core_bottom + $stack_height + 10}]]
 if {$channel < 70.0} {
@@ -70,22 +82,22 @@ foreach edges_above {2 1} {
     set candidate [expr {$channel - 0.01 * $step}]
     set upper_bottom [expr {$lower_top + $candidate}]
     if {![rail_clear $upper_bottom $core_bottom]} continue
-    if {$edges_above == 2 && ![rail_clear [expr {$upper_bottom + $pair}] $core_bottom]} continue
+    if {$edges_above == 2 && ![rail_clear [expr {$upper_bottom + $pair + $gap}] $core_bottom]} continue
     set width $candidate
     break
   }
   if {$width eq ""} { error "no channel width clears the cell rails" }
   lappend channels $width
-  set lower_top [expr {$lower_top + $width + $pair}]
+  set lower_top [expr {$lower_top + $width + $pair + $gap}]
 }
 lassign $channels lower_channel upper_channel
 puts [format "channel widths %.2f and %.2f um" $lower_channel $upper_channel]
 
 # Each bank pair faces its pin edges across one channel: MX, channel, R0, then
-# the next pair back to back.
-proc place_stack {stack x_left x_right core_bottom macro_height lower_channel upper_channel} {
+# the gap and the next pair.
+proc place_stack {stack x_left x_right core_bottom macro_height lower_channel upper_channel gap} {
   set offsets [list 0.0 [expr {$macro_height + $lower_channel}] \
-    [expr {2 * $macro_height + $lower_channel}] [expr {3 * $macro_height + $lower_channel + $upper_channel}]]
+    [expr {2 * $macro_height + $lower_channel + $gap}] [expr {3 * $macro_height + $lower_channel + $upper_channel + $gap}]]
   set orients {MX R0 MX R0}
   foreach inst $stack offset $offsets orient $orients {
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
@@ -98,11 +110,33 @@ proc place_stack {stack x_left x_right core_bottom macro_height lower_channel up
     $inst setPlacementStatus FIRM
   }
 }
-place_stack $west_stack [ord::dbu_to_microns [$core xMin]] "" $core_bottom $macro_height $lower_channel $upper_channel
-place_stack $east_stack "" [ord::dbu_to_microns [$core xMax]] $core_bottom $macro_height $lower_channel $upper_channel
+place_stack $west_stack [ord::dbu_to_microns [$core xMin]] "" $core_bottom $macro_height $lower_channel $upper_channel $gap
+place_stack $east_stack "" [ord::dbu_to_microns [$core xMax]] $core_bottom $macro_height $lower_channel $upper_channel $gap
 
 # Rows under the SRAMs are cut, so that no cell rail crosses their Metal1.
 cut_rows
+
+# A hard blockage covers each gap, so that no cell, decap or fill lands in it,
+# and no row may reach into it.
+set gap_boxes {}
+foreach stack [list $west_stack $east_stack] {
+  set lower_box [[lindex $stack 1] getBBox]
+  set upper_box [[lindex $stack 2] getBBox]
+  if {[$upper_box yMin] - [$lower_box yMax] != [ord::microns_to_dbu $gap]} {
+    error "[[lindex $stack 1] getName] and [[lindex $stack 2] getName] are not $gap um apart"
+  }
+  odb::dbBlockage_create $block [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] [$upper_box yMin]
+  lappend gap_boxes [list [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] [$upper_box yMin]]
+}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach gap_box $gap_boxes {
+    lassign $gap_box x0 y0 x1 y1
+    if {[$row_box xMin] < $x1 && $x0 < [$row_box xMax] && [$row_box yMin] < $y1 && $y0 < [$row_box yMax]} {
+      error "row [$row getName] reaches into the gap at y [ord::dbu_to_microns $y0] um"
+    }
+  }
+}
 
 # Logic stays out of the channels during global placement. The capture flops
 # and tie cells are put there by script, and legalization may still use them.
@@ -153,6 +187,10 @@ foreach inst $macros {
         && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
       lappend problems "$name overlaps [$other getName]"
     }
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$other_box yMin] >= [$box yMax] && [$other_box yMin] - [$box yMax] < [ord::microns_to_dbu $gap_rule]} {
+      lappend problems "$name lies closer than $gap_rule um below [$other getName]"
+    }
   }
 }
 if {[llength $problems]} {
@@ -163,6 +201,49 @@ foreach inst $macros {
   puts [format "%-28s %-3s (%8.2f, %8.2f) to (%8.2f, %8.2f)" [$inst getName] [$inst getOrient] \
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# What borders each macro edge: the nearest cell row, macro or core edge on
+# that side, in um.
+proc edge_clearance {box side block core macros} {
+  set best ""
+  set what ""
+  foreach row [$block getRows] {
+    set other [$row getBBox]
+    lappend candidates [list row $other]
+  }
+  foreach macro $macros {
+    set other [$macro getBBox]
+    if {[$other xMin] == [$box xMin] && [$other yMin] == [$box yMin]} continue
+    lappend candidates [list macro $other]
+  }
+  foreach candidate $candidates {
+    lassign $candidate kind other
+    switch $side {
+      top    { set beside [expr {[$other xMin] < [$box xMax] && [$box xMin] < [$other xMax]}]
+               set distance [expr {[$other yMin] - [$box yMax]}] }
+      bottom { set beside [expr {[$other xMin] < [$box xMax] && [$box xMin] < [$other xMax]}]
+               set distance [expr {[$box yMin] - [$other yMax]}] }
+      left   { set beside [expr {[$other yMin] < [$box yMax] && [$box yMin] < [$other yMax]}]
+               set distance [expr {[$box xMin] - [$other xMax]}] }
+      right  { set beside [expr {[$other yMin] < [$box yMax] && [$box yMin] < [$other yMax]}]
+               set distance [expr {[$other xMin] - [$box xMax]}] }
+    }
+    if {!$beside || $distance < 0} continue
+    if {$best eq "" || $distance < $best} { set best $distance; set what $kind }
+  }
+  set to_core [dict get [list top [expr {[$core yMax] - [$box yMax]}] bottom [expr {[$box yMin] - [$core yMin]}] \
+    left [expr {[$box xMin] - [$core xMin]}] right [expr {[$core xMax] - [$box xMax]}]] $side]
+  if {$best eq "" || $to_core <= $best} { return [format "core edge %.2f" [ord::dbu_to_microns $to_core]] }
+  return [format "%s %.2f" $what [ord::dbu_to_microns $best]]
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set sides {}
+  foreach side {bottom top left right} {
+    lappend sides "$side: [edge_clearance $box $side $block $core $macros]"
+  }
+  puts "[$inst getName] [join $sides {, }]"
 }
 
 write_db $build_dir/2_2_macros.odb

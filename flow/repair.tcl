@@ -1,6 +1,7 @@
 source flow/setup.tcl
 read_db $build_dir/3_1_global_place.odb
 read_constraints $func_sdc
+source flow/spares.tcl
 
 # The scan enable and test mode are left free here, so that their nets are
 # buffered like any other and shift paths are timed. Each mode's SDC holds them

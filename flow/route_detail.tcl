@@ -1,13 +1,16 @@
-# Detailed routing with plain fill, then rounds of antenna repair. The kit's
-# decap cells in the fill also pass the kit's DRC (run r23), but they are left
-# out so that the layout stays release 1.0's.
+# Detailed routing with the fill placed first, then rounds of antenna repair.
+# The fill is decap cells wherever one fits: filler_placement takes the widest
+# master first, and sg13g2_fill_8 and sg13g2_fill_4 would take the gaps ahead
+# of sg13g2_decap_8 (7 sites) and sg13g2_decap_4 (4 sites), so only the plain
+# fill cells narrower than a decap are listed. Decaps placed before detailed
+# routing passed the kit's full deck (run r23).
 #
 # The router's stubborn-tile passes, from about the 50th iteration on, took
 # eight minutes each here without removing a marker, so each route ends at 30
 # iterations and whatever is left is reported. Antennas left after routing get
 # diodes in place of fill, and the touched nets are routed again.
 proc route_with_antenna_repair {drc_report} {
-  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   filler_placement $fill_cells
   check_placement -verbose
   set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1]

@@ -7,11 +7,13 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_db $build_dir/6_final.odb
 set block [ord::get_db_block]
 
-# netlists, the logical one without the fill cells
+# netlists, the logical one without the fill and decap cells
 set fill_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match sg13g2_fill_* [$master getName]]} { lappend fill_masters [$master getName] }
+    if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+      lappend fill_masters [$master getName]
+    }
   }
 }
 write_verilog -remove_cells $fill_masters $views_dir/skylark_iqc.v
