@@ -78,7 +78,7 @@ proc place_spares {} {
     if {$master eq "NULL"} { error "no master $master_name" }
     incr group_width [expr {$count * [$master getWidth]}]
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr pins $count }
+      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} { incr pins $count }
     }
   }
   set ties [expr {($pins + $tie_fanout - 1) / $tie_fanout}]
@@ -129,7 +129,7 @@ proc place_spares {} {
         set inst [odb::dbInst_create $block $master ${prefix}_$kind$n]
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
-          if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+          if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
           $iterm connect [lindex $tie_nets [expr {$pin_count / $tie_fanout}]]
           incr pin_count
         }
