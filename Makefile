@@ -24,9 +24,11 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # hand-off views and their checks, and the long runs of the bench
 include views.mk
 include bench.mk
+include decap.mk
 
 .PHONY: all synth floorplan global-place place cts route eco final gds layout-image routed-image flow-ci check-floorplan check-floorplan-fails \
 	regfile-report regfile-report-fails regfile-report-spef-fails clock-report clock-report-fails clock-report-spef-fails ir-check ir-check-fails signoff \
+	spare-table spare-table-fails \
 	clean-flow model-check cases bench-signoff early-signoff ci
 
 all: gds
@@ -202,6 +204,24 @@ ir-check-fails:
 	fi
 	@grep "FAIL no VDD net" $(BUILD)/ir_check_case.log
 
+# spare, decap and fill cells of the final layout, and the committed table of
+# spares, which must match it
+TYP_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+spare-table: final
+	python3 scripts/physical_cells.py $(BUILD)/6_final.def $(TYP_LIBERTY) --table $(BUILD)/spare_cells.csv
+	@cmp doc/spare_cells.csv $(BUILD)/spare_cells.csv \
+		|| { echo "doc/spare_cells.csv differs from the layout's spares"; exit 1; }
+
+# the table must reject a layout without spares
+spare-table-fails:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/physical_cells.py tests/cases/spares/no_spares.def $(TYP_LIBERTY) \
+		> $(BUILD)/spare_table_case.log 2>&1; then \
+		echo "spare table passed a layout without spares"; exit 1; \
+	fi
+	@grep "FAIL .* has no spare cells" $(BUILD)/spare_table_case.log
+
 # the pin table of the integration notes must reject a cut-off abstract
 pin-table-fails:
 	@mkdir -p $(BUILD)
@@ -253,12 +273,13 @@ SCAN_ODB ?= $(lastword $(wildcard $(addprefix $(BUILD)/,3_3_detail_place.odb 4_1
 scan-check:
 	scripts/scan_shift.sh "$(SCAN_ODB)" $(CHECKS)/scan
 
-# a scan input rewired past one flop must fail the trace, and a flop held in
-# reset must fail the shift
+# a scan input rewired past one flop must fail the trace, a flop held in
+# reset must fail the shift, and a spare flop taken onto the clock must fail
+# as a flop on no chain
 scan-check-fails:
 	@rm -rf $(CHECKS)/scan_faults
 	@mkdir -p $(CHECKS)/scan_faults
-	@for fault in skip reset; do \
+	@for fault in skip reset spare; do \
 		SCAN_FAULT=$$fault SCAN_DESIGN="$(SCAN_ODB)" SCAN_BROKEN=$(CHECKS)/scan_faults/$$fault.odb \
 			$(OPENROAD) scripts/scan_shift_break.tcl > $(CHECKS)/scan_faults/$$fault.log 2>&1 \
 			|| { tail -n 20 $(CHECKS)/scan_faults/$$fault.log; exit 1; }; \
@@ -272,6 +293,8 @@ scan-check-fails:
 		|| { echo "the skip fault failed for another reason"; exit 1; }
 	@grep "^chain 4: FAIL" $(CHECKS)/scan_faults/reset.check.log \
 		|| { echo "the reset fault failed for another reason"; exit 1; }
+	@grep "^FAIL 1 scan flops on no chain, first spare_" $(CHECKS)/scan_faults/spare.check.log \
+		|| { echo "the spare fault failed for another reason"; exit 1; }
 
 XCHECK_RTL ?= rtl
 

@@ -65,14 +65,30 @@ proc trace_to_port {net} {
 }
 set port_of {}
 
+# A spare flop stays off the chains only while its output is open and its
+# clock comes from a tie cell.
+proc is_spare {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  set output [[$inst findITerm Q] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} { return 0 }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} { return 0 }
+  lassign [net_driver $clock] kind driver
+  return [expr {$kind eq "pin" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # scan flops
 set scan_flops {}
+set spares 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    dict set scan_flops [$inst getName] ""
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[is_spare $inst]} {
+    incr spares
+    continue
   }
+  dict set scan_flops [$inst getName] ""
 }
-puts "[dict size $scan_flops] scan flops"
+puts "[dict size $scan_flops] scan flops, $spares spare flops with open output and tied clock left out"
 
 # Each chain is followed back from its scan_out port, one scan flop at a time.
 set chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk 8 cfg_clk}

@@ -34,7 +34,7 @@ if {$fault eq "skip"} {
   # flop held in reset by a tie-low net
   set tie_net ""
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
+    if {[[$inst getMaster] getName] eq "sg13g2_tielo" && ![string match spare_* [$inst getName]]} {
       set tie_net [[$inst findITerm L_LO] getNet]
       break
     }
@@ -43,8 +43,23 @@ if {$fault eq "skip"} {
   $reset_pin disconnect
   $reset_pin connect $tie_net
   puts "chain 4: [$target getName] RESET_B tied low"
+} elseif {$fault eq "spare"} {
+  # spare flop taken into use on the core clock, left off every chain
+  set spare ""
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      set spare $inst
+      break
+    }
+  }
+  if {$spare eq ""} { error "no spare flop in the design" }
+  set clock_pin [$spare findITerm CLK]
+  [$clock_pin getNet] setDoNotTouch 0
+  $clock_pin disconnect
+  $clock_pin connect [[$target findITerm CLK] getNet]
+  puts "chain 4: spare [$spare getName] clocked from the net of [$target getName]"
 } else {
-  error "unknown fault '$fault', expected skip or reset"
+  error "unknown fault '$fault', expected skip, reset or spare"
 }
 
 write_db $::env(SCAN_BROKEN)
