@@ -25,6 +25,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 include views.mk
 include bench.mk
 include decap.mk
+include kitdrc.mk
 
 .PHONY: all synth floorplan global-place place cts route eco final gds layout-image routed-image flow-ci check-floorplan check-floorplan-fails \
 	regfile-report regfile-report-fails regfile-report-spef-fails clock-report clock-report-fails clock-report-spef-fails ir-check ir-check-fails signoff \
@@ -254,7 +255,8 @@ signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for check in check-floorplan check-floorplan-fails clock-report clock-report-fails clock-report-spef-fails \
 		regfile-report regfile-report-fails regfile-report-spef-fails ir-check ir-check-fails scan-check scan-check-fails xcheck xcheck-fails \
-		views-check pin-table-fails long-bench long-bench-fails bench-fails; do \
+		views-check pin-table-fails long-bench long-bench-fails bench-fails \
+		kit-drc kit-drc-fails spare-table spare-table-fails decap-cap decap-cap-fails; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -3,7 +3,7 @@ Design review
 
 The plan of Skylark-IQC was reviewed against its requirements before design work, by working concrete cases through it.
 Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it.
-A second reading of the plan later added rows S1 to S5, the closure of the layout rows C1 to C5, and a reading of release 1.0 the rows whose id begins with G.
+A second reading of the plan later added rows S1 to S5, the closure of the layout rows C1 to C5, a reading of release 1.0 the rows whose id begins with G, and a reading of the main line after it the rows whose id begins with H.
 
 .. list-table::
    :header-rows: 1
@@ -147,5 +147,25 @@ A second reading of the plan later added rows S1 to S5, the closure of the layou
    * - G8
      - The kit's full KLayout deck, run with the SRAMs' layout for the decap question, found 1,936 M2.b markers where two pairs of SRAMs abut top edge to top edge (``u_fb_bank1`` and ``u_ref_bank0``, ``u_stat1`` and ``u_stat2``). The kit's SRAM layout ends Metal2 shapes 0.025 um inside its top edge, so abutted shapes stand 0.05 um apart against 0.21 um. Sign-off reads the SRAMs as black boxes and passed release 1.0.
      - major
-     - Open. The macros need a gap of at least 0.21 um, which changes the macro placement and the whole layout; listed in ``signoff/pending`` and in the integration notes, and the GDS of release 1.0 must not go to tape-out.
-     - ``runs/r23_decap_drc.rst``; the integration notes (Known DRC fault at the SRAM abutments)
+     - The macros facing each other stand one row (3.78 um) apart under a hard blockage, sized from NW.b1 (row H3). The GDS of release 1.0 must not go to tape-out.
+     - ``runs/r23_decap_drc.rst``, ``runs/r25_parted_srams.rst``; ``make kit-drc``
+   * - H1
+     - The README said that release 1.0 was tagged ``v1.0`` in the original repository, but no repository that landed carries a tag, so the tag cannot be used to find the release.
+     - minor
+     - Releases are named by commit alone, in the README's release table and the integration notes.
+     - the README (Status)
+   * - H2
+     - The scripts of runs r21 to r23 were kept outside the repository and were lost with a build machine, so those records cannot be rebuilt.
+     - minor
+     - Every run of release 1.1 is made from a clean clone of a named commit, and its record names that commit.
+     - ``runs/r25_parted_srams.rst``
+   * - H3
+     - The SRAM abutment of G8 came from a placement script that computed the offset of the second pair as two macro heights plus a channel, with no gap, and no check read the SRAMs' layout.
+     - major
+     - ``flow/macro_place.tcl`` places the gap from the widest spacing rule at the facing edges, rounded to whole rows, checks that no two macros of a stack stand closer than that rule and prints what borders every macro edge. ``make kit-drc`` runs the kit's deck on the final GDS with the SRAMs' layout, in ``make signoff``.
+     - the specification (Floorplan); ``make kit-drc`` and its failing case ``make kit-drc-fails`` (two SRAMs abutted as in release 1.0)
+   * - H4
+     - The 6,144 ``metal1_pin_Offgrid`` markers inside the SRAMs of release 1.0 were listed but not shown to come from the kit's own SRAM layout.
+     - minor
+     - The same deck on each SRAM layout placed alone gives 512 such markers for the 512x32 macro and 1,024 for the 512x64 macro, and every instance in the design gives exactly its master's count, so they are the kit's own. ``make kit-drc`` passes a marker inside an SRAM only on that condition.
+     - ``make kit-drc`` on release 1.0's GDS (run r25's record)

@@ -455,11 +455,17 @@ The keep-out takes the north-east quarter of the die's width by a third of its h
      - 52.1%
 
 The four reference and loopback banks form a stack on the west edge and the four statistics memories a stack on the east edge, each with its pin edges facing a channel that opens toward the centre.
-From the bottom a stack is MX, channel, R0, then back to back MX, channel, R0.
-The channels start at 80 um and are narrowed until their pin edges clear the supply rails of the rows, which gives 78.56 um for the lower and 79.38 um for the upper channel, so a stack is 4 x 191.34 + 78.56 + 79.38 = 923.30 um high.
-The east stack must fit under the keep-out, which needs two thirds of the die height to be at least the core's bottom margin plus the stack plus 10 um, that is 944.64 um against the 985.32 um that the die gives.
-The stacks have no halo on their top edges, which carry no pins.
-Back to back, two macros of a stack abut at those top edges, and the kit's full deck, which reads the SRAMs' layout, finds 1,936 M2.b markers there (run r23), so the next layout needs at least 0.21 um between them (design review G8).
+From the bottom a stack is MX, channel, R0, a gap, then MX, channel, R0, so that the second and third macros face each other with their top edges.
+The channels start at 80 um and are narrowed until their pin edges clear the supply rails of the rows, which gives 78.56 um for the lower and 79.38 um for the upper channel.
+With the gap of 3.78 um a stack is 4 x 191.34 + 78.56 + 79.38 + 3.78 = 927.08 um high.
+The east stack must fit under the keep-out, which needs two thirds of the die height to be at least the core's bottom margin plus the stack plus 10 um, that is 948.42 um against the 985.32 um that the die gives.
+The stacks have no halo on their top edges, which carry no pins, and a 4 um hard halo on the edge that faces the core.
+
+Two macros that face each other across an edge without pins stand apart by at least the widest spacing rule between the shapes that the kit's SRAM layout puts at that edge, rounded up to a whole number of rows.
+The layout ends NWell at its top edge and Metal2 0.025 um inside it, so NW.b1 (1.80 um of PWell between NWells) is the widest rule there, and the gap is one row, 3.78 um.
+A whole number of rows leaves the upper pin edge as clear of the rails as without the gap.
+A hard blockage covers each gap, and no row reaches into it.
+Release 1.0 abutted these edges, where the kit's full deck found 1,936 M2.b markers (run r23, design review G8).
 
 The A_DOUT capture flip-flops and the SRAMs' tie cells are placed in the channels at the pins that they serve.
 The execution cluster sits in the centre with the register file in its middle, and the FFT butterfly between the cluster and the west stack.
@@ -468,8 +474,13 @@ The stream and correction pins are on the west edge above the west stack, and th
 The power grid uses Metal1 rails and vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, which are also the block's VDD and VSS pins.
 Metal5 straps cross the SRAMs' Metal4 supply pins.
 Signals use Metal2 to Metal5, and TopMetal2 is left to the chip.
-The fill is plain fill cells.
-The kit's decap cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``) in the fill break no rule of the kit's full deck (run r23, 11,759 cells and about 257 pF), but release 1.0 keeps its layout without them, and they enter the fill with the next layout change.
+The fill is the kit's decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) wherever one fits, with plain fill cells in the rest, and it is placed before detailed routing.
+The channels take plain fill only, so that the capture flip-flops and hold buffers there keep their pin access.
+
+Spare cells are placed in 47 groups on a grid of 160 x 190 um over the logic region, outside the stacks with their channels and halos, the mouths of the east channels and the keep-out.
+A group holds two ``sg13g2_inv_1``, one ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_nand3_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, one ``sg13g2_mux2_1``, one ``sg13g2_xor2_1`` and one ``sg13g2_sdfrbpq_1``, the scan flip-flop of the design.
+Every input, the flip-flop's clock and reset included, is tied low through four ``sg13g2_tielo`` cells of the group, each driving at most eight pins, and every output is open.
+The spares are about 1.4% of the logic cells, for a functional fix in metal alone.
 
 Metal density and fill
 ----------------------

@@ -87,7 +87,7 @@ foreach side {west east} stack [list [by_bottom $west_stack] [by_bottom $east_st
   }
   set edge [expr {$side eq "west" ? [$core xMin] : [$core xMax]}]
   set previous ""
-  foreach inst $stack orient {MX R0 MX R0} gap {0 channel 0 channel} {
+  foreach inst $stack orient {MX R0 MX R0} gap {0 channel row channel} {
     set box [$inst getBBox]
     set name [$inst getName]
     if {[$inst getOrient] ne $orient} { fail "$name is [$inst getOrient], planned $orient" }
@@ -100,8 +100,8 @@ foreach side {west east} stack [list [by_bottom $west_stack] [by_bottom $east_st
       set space [expr {[$box yMin] - [[$previous getBBox] yMax]}]
       if {$gap eq "channel" && ($space < [ord::microns_to_dbu 70] || $space > [ord::microns_to_dbu 80])} {
         fail "channel below $name is [um $space] um, planned 70 to 80 um"
-      } elseif {$gap eq "0" && $space != 0} {
-        fail "$name is [um $space] um from the macro below, planned back to back"
+      } elseif {$gap eq "row" && $space != [ord::microns_to_dbu 3.78]} {
+        fail "$name is [um $space] um from the macro below, planned one row (3.78 um)"
       }
     }
     set previous $inst
