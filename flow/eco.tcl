@@ -44,11 +44,14 @@ repair_design -slew_margin 15 -cap_margin 20
 # Buffer removal stopped the repair with GRT-0703 on the routed database
 # (run r13), and the buffering move strung chains of up to 23 buffers on the
 # butterfly's paths, which read -0.21 ns on estimated wires and -0.71 ns once
-# routed (run r13).
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap,clone,split"
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3
+# routed (run r13). The margins aim above the release's setup and hold
+# targets, since the nets that are routed again move their slack: in run r25
+# the repair stopped at setup +0.175 ns with a 0.1 ns margin, and an SRAM
+# input left at +0.051 ns of hold read +0.021 ns after routing.
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -sequence "sizeup,swap,clone,split"
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 3
 repair_design -slew_margin 15 -cap_margin 20
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 1
 foreach corner {slow fast} {
   puts "$corner: [repair_routed_electrical $corner] pins repaired on routed wires"
 }
