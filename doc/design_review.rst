@@ -122,8 +122,8 @@ A second reading of the plan later added rows S1 to S5, the closure of the layou
    * - G2
      - The detailed-routing stage left the kit's decap cells out of the fill on the claim that they break M1.b, which no run showed.
      - minor
-     - With the decaps in the fill the kit's full deck finds no marker at any standard cell (run r23), so the claim was wrong and the stage's comment now says so. The decaps stay out of release 1.0's layout, whose figures were taken without them, and can go into the fill with the next layout change. They hold about 257 pF in the fill of r23 by simulation of the kit's devices; the kit gives no figure.
-     - ``runs/r23_decap_drc.rst``; the plan (Power grid)
+     - With the decaps in the fill the kit's full deck finds no marker at any standard cell (run r23), so the claim was wrong. The new layout fills every gap of four sites or more outside the SRAM channels with decaps: 74,455 cells holding 2,474 pF by simulation of the kit's netlists (``make decap-cap``; the kit gives no figure).
+     - ``runs/r23_decap_drc.rst``, ``runs/r25_parted_srams.rst``; the specification (Floorplan)
    * - G4
      - The README named release 1.0 by its tag alone, and a copy of the repository need not carry tags, so the copy could not tell which commit the release is.
      - minor
@@ -137,8 +137,8 @@ A second reading of the plan later added rows S1 to S5, the closure of the layou
    * - G6
      - The integration notes did not say that the macro carries no spare cells, so the chip team could plan a metal-only fix after tape-out that the macro cannot take.
      - minor
-     - The integration notes state that the flow inserts no spare cells and that a functional fix after tape-out needs every mask layer.
-     - the integration notes (Changes after tape-out)
+     - The new layout carries 611 spare cells in 47 groups over the logic region, with their inputs tied low and outputs open, and the integration notes list them with ``doc/spare_cells.csv``. Release 1.0 has none, and a fix there needs every mask layer.
+     - ``runs/r25_parted_srams.rst``; ``make spare-table``; the integration notes (Changes after tape-out)
    * - G7
      - The README gave 97 minutes as the time of ``make signoff``, although that is the time of one run on its machine and the time depends on the machine.
      - minor

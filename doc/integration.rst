@@ -529,20 +529,30 @@ The RTL ties ``scan_out`` low because the chains are stitched into the netlist a
 A simulation of the chip on the RTL therefore sees no chain.
 Sign-off's equivalence check compares the netlist with the RTL with ``scan_en`` low and leaves ``scan_out`` out (run r15).
 
-Known DRC fault at the SRAM abutments
--------------------------------------
+SRAM spacing and the kit's full deck
+-----------------------------------
 
-The kit's full KLayout deck, which reads the SRAMs' own layout, finds 1,936 M2.b markers in the GDS of release 1.0 (run r23).
-They lie on y = 472.58 um, where ``u_fb_bank1`` abuts ``u_ref_bank0`` (648) and ``u_stat1`` abuts ``u_stat2`` (1,288) top edge to top edge, because the kit's SRAM layout ends Metal2 shapes 0.025 um inside its top edge and two such edges leave 0.05 um against the rule's 0.21 um.
-Sign-off reads the SRAMs as black boxes and does not see them, so the chip's DRC will.
-The fix is a gap of at least 0.21 um between those macros, a new layout; until then the chip must not take this GDS to tape-out.
-The same deck also reports 768 off-grid Metal1 pin shapes inside each SRAM, which come from the kit's SRAM layout itself.
+Where two SRAMs face each other with their top edges (``u_fb_bank1`` under ``u_ref_bank0``, ``u_stat1`` under ``u_stat2``), they stand 3.78 um apart, one row, under a hard placement blockage with no row, cell or fill in it.
+The kit's SRAM layout ends NWell at that edge and Metal2 0.025 um inside it, and the gap is NW.b1 (1.80 um) rounded up to a whole row.
+Release 1.0 abutted these edges, and the kit's full deck found 1,936 M2.b markers there (run r23), so its GDS must not go to tape-out.
+
+Sign-off's DRC reads the SRAMs as black boxes.
+``make kit-drc`` runs the kit's KLayout deck (main rules, density off) on the final GDS with the SRAMs' layout merged, and fails on any marker outside the SRAMs and on any SRAM whose markers differ by rule and count from those of its layout placed alone; ``make kit-drc-full`` adds the extra rules.
+The only markers inside the SRAMs are off-grid Metal1 pin shapes of the kit's own layout, 512 in each 512x32 and 1,024 in each 512x64 macro, the same count as each layout gives alone.
+
+Decap cells
+-----------
+
+The fill outside the SRAM channels is the kit's decap cells wherever one fits, with plain fill cells in the rest, placed before detailed routing.
+The kit gives no capacitance for them. A simulation of the kit's netlists with its device models (``make decap-cap``, typical corner, 1.2 V, 27 C, no layout parasitics) gives 17.92 fF for ``sg13g2_decap_4`` and 35.46 fF for ``sg13g2_decap_8``.
 
 Changes after tape-out
 ----------------------
 
-The macro carries no spare cells, because its flow inserts none.
-A functional fix after tape-out therefore cannot be made by rewiring in the metal layers, and needs every mask layer made again (a full-mask change).
+The macro carries 47 groups of spare cells, on a grid of 160 x 190 um over the logic region, for a functional fix in the metal layers alone.
+Each group's inputs, the flip-flop's clock and reset included, are tied low by four ``sg13g2_tielo`` cells of the group, and its outputs are open.
+The combinational spares and the tie cells are marked dont_touch in the database, and the flip-flop, which the scan chains leave out while its output is open and its clock tied, is not.
+``doc/spare_cells.csv`` gives the name, cell and placement of every spare and tie cell, and ``make spare-table`` holds it equal to the layout.
 
 Models behind the figures
 -------------------------
