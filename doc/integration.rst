@@ -11,7 +11,7 @@ Views
 
 ``make views`` writes the views from the routed database into the ``views`` folder of the build.
 The LEF abstract and the two Liberty models are also kept under ``views/`` in the repository.
-The views of this hand-off, release 1.0 (commit 477872e), were written from the routed database of run r15, the layout that signed off; ``make signoff`` from a clean checkout of the release (run r17) rebuilt the same layout, and sign-off held the committed LEF and Liberty files equal to that rebuild.
+The views of release 1.0 (commit 477872e) were written from the routed database of run r15, the layout that signed off, and a clean checkout of the release rebuilt them (runs r17 and r24). The views now committed on the main line are those of run r26, the layout with the parted SRAMs, decaps and spares, which missed hold at the fast corner on four stream inputs and is not a release.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +579,7 @@ Models behind the figures
    * - DRC and LVS
      - r15
      - the SRAMs as black boxes, not checked inside
-     - the kit's full deck with the SRAMs' layout: run r23, see Known DRC fault at the SRAM abutments
+     - the kit's main rules with the SRAMs' layout: ``make kit-drc`` (run r26), see SRAM spacing and the kit's full deck
    * - metal density
      - r12
      - the GDS with the kit's SRAM layouts

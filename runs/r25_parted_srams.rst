@@ -158,3 +158,62 @@ Global route ended without overflow, detailed routing at 0 markers after antenna
 In r25 the ECO repaired setup only down to its 0.1 ns margin and left ``u_taps`` ``corr_q[13]`` at +0.177 ns, and the hold margin of 0.05 ns left ``u_ref_bank1`` ``A_DIN[5]`` at +0.051 ns, which read +0.021 ns after the changed nets were routed.
 r26 sets the margins to 0.25 and 0.08 ns (28b40fb): 3 buffers, 1 resized cell and 70 hold buffers, and setup moved to +0.221 ns on ``u_cmac`` ``result[2]``.
 The hold on the same SRAM's ``A_DIN[4]`` still read +0.025 ns, so the SRAM input's hold moves by 0.03 to 0.05 ns between the ECO's estimate and the routed extraction, more than the margin covers.
+
+Sign-off of r26
+---------------
+
+``signoff run signoff/skylark_iqc.toml --record`` on r26's layout and committed views (7a13710), 7 jobs, 55 minutes: SIGNOFF FAIL, 28 passed, failed slack; lock, frozen, levels, faults and record not applicable (the clone had no lock beside it, and this run wrote the record).
+
+::
+
+   FAIL  slack        40 of 42 items passed, 195 s
+           fail hold/func/fast_1p32V_m40C: -0.019935 ns (at least 0), ref_q[10] to u_capture/ref_sample[10]$_DFF_P_/D; 4 of 8606 endpoints miss, by 0.02652 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.019935 ns (at least 0), ref_q[10] to u_capture/ref_sample[10]$_DFF_P_/D; 4 of 8606 endpoints miss, by 0.02652 ns in all
+   PASS  drc          3 of 3 items passed, 3268 s
+
+Sign-off times a stream input from the clock at its reference register, ``u_regport`` ``access_write_data[5]``, which arrives at 0.817 ns at the fast corner, and the capture flop ``u_capture/ref_sample[10]`` is clocked at 0.981 ns, so the 0.09 ns of input buffer and wire are 0.02 ns short of the flop's hold time plus uncertainty.
+The flow's final report read +0.025 ns as its worst fast hold, and why its repair left these four port paths was not analysed.
+The miss stands in ``signoff/pending``; the fix needs hold repair of the stream inputs against sign-off's reference and another layout run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r15)
+     - r26
+   * - setup WNS slow, func / shift
+     - +0.235 / +6.942 ns
+     - +0.221 / +6.856 ns
+   * - setup WNS typical, fast (func)
+     - +3.209, +3.602 ns
+     - +3.220, +3.641 ns
+   * - hold WNS slow, typical, fast (both modes)
+     - +0.141, +0.100, +0.052 ns
+     - +0.145, +0.034, -0.020 ns
+   * - power, clock, leakage (workload, typical)
+     - 23.39, 5.98 mW
+     - 23.15, 5.66, 0.067 mW
+   * - IR drop over the pins (sign-off)
+     - 0.110% VSS, 0.104% VDD
+     - 0.178%
+   * - placed cells, cell area
+     - 49,711, 689,548 um2
+     - 50,860, 703,842 um2
+   * - wire length, vias
+     - not read
+     - 2,934,650 um, 322,574
+   * - clock skew and port skew (sign-off)
+     - not read
+     - 0.562 ns, 0.295 ns
+
+Own checks on r26, each with its failing case, run one by one after sign-off: all pass except ``views-check``.
+
+- ``make kit-drc``: no marker outside the SRAMs, and the 6,144 off-grid pin markers in the eight SRAMs equal their layouts alone (46 minutes at 4 processes). ``kit-drc-fails`` finds 648 M2.b outside two abutted SRAMs. ``make kit-drc-full`` was started but had not finished when the session's work was committed.
+- Clock report: core_clk slow insertion 1.786 to 2.377 ns, skew 0.590 ns; fast 0.698 to 0.955 ns, skew 0.257 ns; cfg_clk skew 0.050 and 0.030 ns; largest fanout 8. Release 1.0 read 0.406 and 0.187 ns; the skew rose with the new placement and its cause was not analysed.
+- Register file: 8,047 cells, 102,691 um2, 670 flops, worst operand slack +0.343 ns.
+- IR from the chip's mesh: VDD 1.12% (13.40 mV), VSS 0.69% (8.27 mV) against 1.5%, from 0.44% and 0.46%. The worst VDD node is a Metal1 rail at (1264.6, 498.5) um, at ``clkbuf_core_clk_4_978`` beside the core-side edge of ``u_stat2``, just above the gap; why that rail rose was not analysed.
+- Scan: 9 chains, 4,081 flops, 47 spare flops left out; the spare fault fails as a flop on no chain.
+- Floorplan, reset check, views ports and keep-out, long bench (256 folds), spare table (equal to ``doc/spare_cells.csv``), decap capacitance: pass.
+- ``views-check`` fails in its failing case alone: ``check-views-timing-fails`` gives the integrator-side timing a model without OCV written from run r11's layout and expects a miss on ``ref_i[6]``. Against r26's sign-off the check still fails on that model, but on many stream ports, so the case no longer shows that a missing OCV alone is caught. It needs a new bad input from r26's layout; the integrator-side timing itself passes at both corners (284 port slacks within 0.075 ns of sign-off).
+
+Not done in this session: ``signoff run --release``, ``make kit-drc-full`` to its end, and ``make signoff`` from a clean checkout of the main line.

@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design.
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps uncertainty, and hold is at the fast corner.
 Area is the placed standard-cell area without the macros.
 
-``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10 and again in run r15, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
+``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10, again in run r15 and last in run r26, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +260,23 @@ Area is the placed standard-cell area without the macros.
      - 0 markers, KLayout DRC 0, LVS passes, electrical clean; stricter antenna deck: two gates at ratios 200.4 and 201.9 against 200
      - 689,550 (sign-off)
      - ``r17_release.rst``
+   * - r25
+     - fe36f25, clean clone (synthesis and die from r24 by their hashes)
+     - macro placement with parted SRAMs, spares, decaps in the fill, to GDS; sign-off stopped before its slack and DRC checks when r26 replaced it, every check run until then passing
+     - +0.177 (flow)
+     - 0
+     - +0.021 (flow)
+     - 0
+     - 0 markers
+     - not read
+     - ``r25_parted_srams.rst``
+   * - r26
+     - 28b40fb, clean clone (r25's stages up to detailed routing by their hashes)
+     - ECO with wider margins, final, GDS, views, full sign-off with ``--record`` (SIGNOFF FAIL on hold at the fast corner), own checks, ``make kit-drc``
+     - +0.221 (sign-off)
+     - 0
+     - -0.020 (sign-off, four input ports)
+     - 0
+     - 0 markers, KLayout DRC 0, LVS passes; kit's main rules with the SRAMs' layout: none outside the SRAMs
+     - 703,842 (sign-off)
+     - ``r25_parted_srams.rst``
