@@ -1,7 +1,7 @@
 r17, r20 and r24: make signoff from a clean checkout of release 1.0 and of main, SIGNOFF PASS
 ==============================================================================================
 
-Run r17 is ``make signoff`` on a fresh clone of commit 477872e (tag ``v1.0``) with an empty build folder, at the default of 7 threads.
+Run r17 is ``make signoff`` on a fresh clone of commit 477872e with an empty build folder, at the default of 7 threads.
 It rebuilt every stage from synthesis to GDS, built the hand-off views, ran the full ``signoff run signoff/skylark_iqc.toml`` and then every own check with its failing case.
 Then ``signoff run signoff/skylark_iqc.toml --release`` ran on the same build, with its own output folder, at 7 threads.
 

@@ -181,7 +181,7 @@ Area is the placed standard-cell area without the macros.
      - 716,710 placed cells
      - ``r15_closure.rst``
    * - r17
-     - 477872e (v1.0), clean checkout
+     - 477872e, clean checkout
      - ``make signoff`` from an empty build folder: GDS, views, full sign-off and own checks, SIGNOFF PASS; then ``--release``, SIGNOFF PASS
      - +0.235 (sign-off)
      - 0
