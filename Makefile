@@ -97,11 +97,11 @@ route: cts
 
 # timing repair on extracted parasitics, with the changed nets routed again
 eco: route
-	$(call run_stage,5_3_eco,eco.tcl,$(BUILD)/5_2_detail_route.odb flow/eco.tcl flow/route_layers.tcl flow/electrical.tcl flow/route_detail.tcl $(COMMON))
+	$(call run_stage,5_3_eco,eco.tcl,$(BUILD)/5_2_detail_route.odb flow/eco.tcl flow/port_reference.tcl flow/route_layers.tcl flow/electrical.tcl flow/route_detail.tcl $(COMMON))
 
 # final database, DEF, netlist and extracted timing
 final: eco
-	$(call run_stage,6_final,final.tcl,$(BUILD)/5_3_eco.odb flow/final.tcl flow/electrical.tcl $(COMMON))
+	$(call run_stage,6_final,final.tcl,$(BUILD)/5_3_eco.odb flow/final.tcl flow/port_reference.tcl flow/electrical.tcl $(COMMON))
 
 gds: final
 	@sum=$$(cat $(BUILD)/6_final.def flow/stream_gds.py | sha256sum | cut -d" " -f1) || exit 1; \

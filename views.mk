@@ -106,10 +106,12 @@ check-views-timing: views-reference
 	$(call views_timing,fast,$(VIEWS_DIR)/skylark_iqc_fast.lib) || status=1; \
 	exit $$status
 
-# the model as write_timing_model leaves it, without the OCV on its checks
+# the model of this layout with the checks as write_timing_model leaves them,
+# without the OCV, written beside the views by flow/views_timing.tcl
 check-views-timing-fails: views-reference
-	@if $(call views_timing,slow,tests/cases/views/skylark_iqc_slow_no_ocv.lib) > $(VIEWS_WORK)/timing_case.log 2>&1; then \
+	@test -s $(VIEWS_WORK)/skylark_iqc_slow_no_ocv.lib || { echo "no $(VIEWS_WORK)/skylark_iqc_slow_no_ocv.lib: run make views"; exit 1; }
+	@if $(call views_timing,slow,$(VIEWS_WORK)/skylark_iqc_slow_no_ocv.lib) > $(VIEWS_WORK)/timing_case.log 2>&1; then \
 		echo "timing check passed a model without OCV on its checks"; exit 1; \
 	fi
-	@grep "^FAIL streams    ref_i\[6\] *setup .*over" $(VIEWS_WORK)/timing_case.log
+	@grep "^FAIL streams  .* setup .*over" $(VIEWS_WORK)/timing_case.log
 	@grep "integrator-side timing at slow: FAIL" $(VIEWS_WORK)/timing_case.log

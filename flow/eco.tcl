@@ -1,19 +1,22 @@
 source flow/setup.tcl
+source flow/port_reference.tcl
 read_db $build_dir/5_2_detail_route.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-source flow/route_layers.tcl
-source flow/electrical.tcl
-source flow/route_detail.tcl
 
 # Timing repair on the routed design, with the parasitics extracted as sign-off
 # extracts them. The global-route estimate read setup 0.36 ns worse than
 # extraction in run r05, and repair against it left paths that sign-off
-# missed, so the last repair is made here on extracted wires.
+# missed, so the last repair is made here on extracted wires. The constraints
+# are read on the extraction, so that their port reference is the register
+# that sign-off's timing takes (read_constraints_extracted).
 set ::env(EXTRACT_DB) $build_dir/5_2_detail_route.odb
 set ::env(EXTRACT_SPEF) $build_dir/5_3_eco_before.spef
 exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/extract.tcl >& $build_dir/5_3_eco_extract.log
+read_constraints_extracted $func_sdc $build_dir/5_3_eco_before.spef
+unset_case_analysis [get_ports {scan_en test_mode}]
+source flow/route_layers.tcl
+source flow/electrical.tcl
+source flow/route_detail.tcl
 
 set block [ord::get_db_block]
 set before [dict create]
@@ -49,9 +52,9 @@ repair_design -slew_margin 15 -cap_margin 20
 # the repair stopped at setup +0.175 ns with a 0.1 ns margin, and an SRAM
 # input left at +0.051 ns of hold read +0.021 ns after routing.
 repair_timing -setup -setup_margin 0.25 -repair_tns 100 -sequence "sizeup,swap,clone,split"
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 3
+repair_timing -hold -hold_margin 0.12 -max_buffer_percent 3
 repair_design -slew_margin 15 -cap_margin 20
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 1
+repair_timing -hold -hold_margin 0.12 -max_buffer_percent 1
 foreach corner {slow fast} {
   puts "$corner: [repair_routed_electrical $corner] pins repaired on routed wires"
 }

@@ -1,7 +1,7 @@
 source flow/setup.tcl
+source flow/port_reference.tcl
 read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
 
 # fill and diodes on the supplies
 global_connect
@@ -15,7 +15,7 @@ write_verilog $build_dir/6_final.v
 
 # extracted timing, the parasitics read as sign-off reads them
 extract_spef $build_dir/6_final.spef
-read_corner_spefs $build_dir/6_final.spef
+read_constraints_extracted $func_sdc $build_dir/6_final.spef
 report_corners
 source flow/electrical.tcl
 foreach corner {slow fast} { report_electrical $corner }

@@ -121,44 +121,61 @@ dict for {key value} $written_margins {
 }
 puts "[dict size $written_margins] model checks equal the measurement without derates"
 
-dict for {key number} $places {
-  set line [lindex $lines $number]
-  regsub {values\("[-0-9.]+"\)} $line [format {values("%.5f")} [dict get $derated $key]] line
-  lset lines $number $line
-}
-set text [join $lines \n]
-
-# The supply ports come out as signal inputs. They become pg_pins on the
-# corner's voltage, so that the chip sees no unconstrained input.
-if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
-  error "no nominal voltage in the written model"
-}
-set maps {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set type [[$bterm getNet] getSigType]
-  if {$type ni {POWER GROUND}} continue
-  set name [$bterm getName]
-  set pin "    pin(\"$name\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}"
-  set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
-  set pg_pin "    pg_pin(\"$name\") \{\n      pg_type : $pg_type;\n      voltage_name : $name;\n    \}"
-  if {[string first $pin $text] < 0} {
-    error "no input pin $name in the written model"
+# The written model with the given check values by pin, clock, check and
+# edge, the supply ports as pg_pins and the arrivals in its comment.
+proc model_text {lines places values arrivals} {
+  dict for {key number} $places {
+    set line [lindex $lines $number]
+    regsub {values\("[-0-9.]+"\)} $line [format {values("%.5f")} [dict get $values $key]] line
+    lset lines $number $line
   }
-  set text [string map [list $pin $pg_pin] $text]
-  lappend maps "  voltage_map ($name, [expr {$type eq "POWER" ? $voltage : 0.0}]);"
-}
-if {![regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n[join [lsort $maps] \n]" text]} {
-  error "cannot place the voltage maps"
-}
+  set text [join $lines \n]
 
-# generator line first, then the arrivals in the comment attribute
-set comment "mean register arrival after the clock pin, func mode: [join $arrivals {, }]"
-if {[regsub {comment\s*: "";} $text "comment : \"$comment\";" text] != 1} {
-  error "no empty comment attribute in the written model"
+  # The supply ports come out as signal inputs. They become pg_pins on the
+  # corner's voltage, so that the chip sees no unconstrained input.
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    error "no nominal voltage in the written model"
+  }
+  set maps {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set type [[$bterm getNet] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set name [$bterm getName]
+    set pin "    pin(\"$name\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}"
+    set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+    set pg_pin "    pg_pin(\"$name\") \{\n      pg_type : $pg_type;\n      voltage_name : $name;\n    \}"
+    if {[string first $pin $text] < 0} {
+      error "no input pin $name in the written model"
+    }
+    set text [string map [list $pin $pg_pin] $text]
+    lappend maps "  voltage_map ($name, [expr {$type eq "POWER" ? $voltage : 0.0}]);"
+  }
+  if {![regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n[join [lsort $maps] \n]" text]} {
+    error "cannot place the voltage maps"
+  }
+
+  # generator line first, then the arrivals in the comment attribute
+  set comment "mean register arrival after the clock pin, func mode: [join $arrivals {, }]"
+  if {[regsub {comment\s*: "";} $text "comment : \"$comment\";" text] != 1} {
+    error "no empty comment attribute in the written model"
+  }
+  return $text
 }
+set text [model_text $lines $places $derated $arrivals]
+
 set out [open $views_dir/skylark_iqc_$corner.lib w]
 puts $out "/* skylark_iqc at the $corner corner ($cell_corner) in func mode, written by flow/views_timing.tcl"
 puts $out "   with write_timing_model from 6_final.odb and 6_final_$corner.spef. Setup and hold values"
 puts $out "   include the 5% OCV of the func constraints, delay arcs are nominal. */"
 puts -nonewline $out $text
+close $out
+
+# The same model with the checks as write_timing_model gives them, without
+# the OCV: the bad input of make check-views-timing-fails, made from this
+# layout so that it stays a model of the design that the check reads.
+set out [open $work_dir/skylark_iqc_${corner}_no_ocv.lib w]
+puts $out "/* skylark_iqc at the $corner corner ($cell_corner), written by flow/views_timing.tcl as"
+puts $out "   skylark_iqc_$corner.lib but with the setup and hold values of write_timing_model, without"
+puts $out "   the 5% OCV of the func constraints. A bad input for make check-views-timing-fails. */"
+puts -nonewline $out [model_text $lines $places $nominal $arrivals]
 close $out
