@@ -29,7 +29,7 @@ include kitdrc.mk
 
 .PHONY: all synth floorplan global-place place cts route eco final gds layout-image routed-image flow-ci check-floorplan check-floorplan-fails \
 	regfile-report regfile-report-fails regfile-report-spef-fails clock-report clock-report-fails clock-report-spef-fails ir-check ir-check-fails signoff \
-	spare-table spare-table-fails \
+	spare-table spare-table-fails pin-table pin-table-moved-fails pin-table-fails \
 	clean-flow model-check cases bench-signoff early-signoff ci
 
 all: gds
@@ -223,6 +223,22 @@ spare-table-fails:
 	fi
 	@grep "FAIL .* has no spare cells" $(BUILD)/spare_table_case.log
 
+# The pin tables of the integration notes hold the positions of release 1.0;
+# the abstract of the layout must give them unchanged.
+pin-table: views
+	python3 scripts/pin_table.py --check doc/integration.rst $(BUILD)/views/skylark_iqc.lef
+
+# notes whose ref_valid pin stands 0.42 um lower than the abstract's
+pin-table-moved-fails: views
+	@mkdir -p $(BUILD)
+	@grep -q "^     - 1457.82$$" doc/integration.rst || { echo "no ref_valid position 1457.82 in doc/integration.rst"; exit 1; }
+	sed "s/^     - 1457.82$$/     - 1457.40/" doc/integration.rst > $(BUILD)/pin_table_moved.rst
+	@if python3 scripts/pin_table.py --check $(BUILD)/pin_table_moved.rst $(BUILD)/views/skylark_iqc.lef \
+		> $(BUILD)/pin_table_moved.log 2>&1; then \
+		echo "pin table passed notes with a moved pin"; exit 1; \
+	fi
+	@grep "^FAIL .*published '- 1457.40', abstract gives '- 1457.82'" $(BUILD)/pin_table_moved.log
+
 # the pin table of the integration notes must reject a cut-off abstract
 pin-table-fails:
 	@mkdir -p $(BUILD)
@@ -255,7 +271,7 @@ signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for check in check-floorplan check-floorplan-fails clock-report clock-report-fails clock-report-spef-fails \
 		regfile-report regfile-report-fails regfile-report-spef-fails ir-check ir-check-fails scan-check scan-check-fails xcheck xcheck-fails \
-		views-check pin-table-fails long-bench long-bench-fails bench-fails \
+		views-check pin-table pin-table-moved-fails pin-table-fails long-bench long-bench-fails bench-fails \
 		kit-drc kit-drc-fails spare-table spare-table-fails decap-cap decap-cap-fails; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \

@@ -169,3 +169,13 @@ A second reading of the plan later added rows S1 to S5, the closure of the layou
      - minor
      - The same deck on each SRAM layout placed alone gives 512 such markers for the 512x32 macro and 1,024 for the 512x64 macro, and every instance in the design gives exactly its master's count, so they are the kit's own. ``make kit-drc`` passes a marker inside an SRAM only on that condition.
      - ``make kit-drc`` on release 1.0's GDS (run r25's record)
+   * - H5
+     - The ECO and final stages read the constraints before any parasitics, so ``at_mean_arrival`` picked the port reference on clock nets without wires, not the register that sign-off takes on each corner's extraction. The ECO's repair then left four stream inputs 0.020 ns short of hold at the fast corner in sign-off (run r26) while the flow read no miss.
+     - major
+     - Both stages read the extraction before the constraints and again after them, and print the reference's arrival against the mean at each corner (``flow/port_reference.tcl``, within 2 ps in run r28). The ECO's hold margin is 0.12 ns, since the SRAM data inputs lose 0.03 to 0.05 ns of hold once routed.
+     - ``runs/r27_port_reference.rst``; sign-off of run r28
+   * - H6
+     - The pin stage spreads the west-edge pins from 20 um above the west stack's top, and parting the facing SRAMs raised that top by 3.78 um, so the layouts of runs r25 to r28 moved the stream and correction pins by 0.42 to 3.78 um from release 1.0's positions, which the integration notes publish. No check compared the abstract's pins with the published positions.
+     - major
+     - ``flow/pin_place.tcl`` counts the west pins from where the stack's top stood in release 1.0, and ``make pin-table`` fails when the abstract's pin tables differ from the integration notes (failing case: notes with one pin moved).
+     - ``make pin-table`` on runs r28 (fails, 9 rows) and r29; ``runs/r27_port_reference.rst``

@@ -11,7 +11,7 @@ Views
 
 ``make views`` writes the views from the routed database into the ``views`` folder of the build.
 The LEF abstract and the two Liberty models are also kept under ``views/`` in the repository.
-The views of release 1.0 (commit 477872e) were written from the routed database of run r15, the layout that signed off, and a clean checkout of the release rebuilt them (runs r17 and r24). The views now committed on the main line are those of run r26, the layout with the parted SRAMs, decaps and spares, which missed hold at the fast corner on four stream inputs and is not a release.
+The views of release 1.0 (commit 477872e) were written from the routed database of run r15, the layout that signed off, and a clean checkout of the release rebuilt them (runs r17 and r24). The views now committed are those of run r28, the layout with the parted SRAMs, decaps and spares, which signs off in both modes, but whose west-edge pins stand up to 3.78 um from release 1.0's positions in the tables below (design review H6), so it is not a release.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +268,7 @@ The streams and the correction output are timed on ``core_clk``, and the front e
 
 Insertion delay is the arrival at the clock pins of the registers and SRAMs, measured from a clock pin driven by a ``sg13g2_buf_2`` as in the constraints.
 Slow figures are late arrivals and fast figures early arrivals, both with the 5% OCV of the constraints.
-The figures below come from the clock report (``make clock-report``) on the routed layout of run r15, with each corner's extracted parasitics.
+The figures below come from the clock report (``make clock-report``) on the routed layout of run r28, with each corner's extracted parasitics; release 1.0's (run r15) are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -278,26 +278,31 @@ The figures below come from the clock report (``make clock-report``) on the rout
      - insertion delay (ns)
      - mean (ns)
      - skew (ns)
+     - release 1.0: insertion, skew (ns)
    * - ``core_clk``, slow
      - 4,030
-     - 1.794 to 2.201
-     - 1.992
-     - 0.406
+     - 1.786 to 2.376
+     - 2.111
+     - 0.590
+     - 1.794 to 2.201, 0.406
    * - ``core_clk``, fast
      - 4,030
-     - 0.702 to 0.889
-     - 0.778
-     - 0.187
+     - 0.698 to 0.954
+     - 0.817
+     - 0.256
+     - 0.702 to 0.889, 0.187
    * - ``cfg_clk``, slow
      - 64
-     - 0.861 to 0.907
-     - 0.891
-     - 0.045
+     - 0.810 to 0.863
+     - 0.852
+     - 0.053
+     - 0.861 to 0.907, 0.045
    * - ``cfg_clk``, fast
      - 64
-     - 0.320 to 0.347
-     - 0.341
-     - 0.027
+     - 0.303 to 0.334
+     - 0.328
+     - 0.031
+     - 0.320 to 0.347, 0.027
 
 The Liberty models carry the insertion delay as minimum and maximum clock-tree-path arcs on each clock pin.
 They are measured from the pin without the driver and without derating, and are therefore lower than the figures above.
@@ -366,15 +371,15 @@ The table gives the maximum delays of mode ``func`` and the arcs that the Libert
      - held low
      - none
 
-Sign-off met every budget at the slow, typical and fast corners in both modes (run r15, slack check with 42 of 42 items).
+Sign-off met every budget at the slow, typical and fast corners in both modes (run r28, slack check with every timing item passing; release 1.0: run r15).
 
-The Liberty models were written by ``write_timing_model`` from the routed database of run r15 and its extraction at each corner, in mode ``func`` only.
+The Liberty models were written by ``write_timing_model`` from the routed database of run r28 and its extraction at each corner, in mode ``func`` only, one corner per session.
 Their setup and hold values include the 5% OCV of the constraints, while the delay arcs are nominal.
 The chip's derates apply to the delay arcs alone.
 The comment attribute of each model gives the mean register arrival that the budgets count from at that corner.
 VDD and VSS are power pins at the corner's voltage.
 Mode ``shift`` is not modelled.
-Its timing was signed off on the block with the shift constraints, which give every port 40% of the 40 ns period (run r15, worst setup slack +6.942 ns at the slow corner and worst hold slack +0.052 ns at the fast corner).
+Its timing was signed off on the block with the shift constraints, which give every port 40% of the 40 ns period (run r28, worst setup slack +6.857 ns at the slow corner and worst hold slack +0.086 ns at the fast corner).
 A chip that times shift itself reads the netlist, the SPEF and ``skylark_iqc_shift.sdc``.
 
 Power
@@ -393,7 +398,7 @@ A coarser mesh moves more of the drop into the block.
 
 The specification's static IR-drop limit of 3% per rail is shared between the levels.
 The block holds 1.5% from the feed points to its cells, and the chip's mesh may drop the other 1.5% (18 mV of 1.2 V) from the supply to the feed points.
-The workload draws 23.39 mW at 122.88 MHz at the typical corner (run r15), about 19.5 mA per instance.
+The workload draws 23.19 mW at 122.88 MHz at the typical corner (run r28), about 19.3 mA per instance.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +440,7 @@ The keep-out is the north-east quarter of the die's width by a third of its heig
 In MY the keep-out spans x = 0 to 517.32 um of the placed instance.
 It is reserved for the chain's DAC and PA trim fuse bank.
 The macro has no rows, cells, routing, grid or obstruction there on any layer.
-The floorplan check of run r15 found no row, cell or grid shape in it, and the keep-out check of the views (``make check-views-keepout``) finds no pin or obstruction in it in the abstract of run r15.
+The floorplan check of run r28 found no row, cell or grid shape in it, and the keep-out check of the views (``make check-views-keepout``) finds no pin or obstruction in it in the abstract of run r28.
 The nearest shapes are the TopMetal1 straps, which end at y = 983.68 um, and the Metal1 obstruction, which ends at y = 983.02 um.
 The chip's fill must stay out of the keep-out.
 
@@ -495,7 +500,7 @@ This is 0.1092 to 0.2132 um2 on data, control, reset and test pins and 1.4508 um
 Each output pin carries an ``ANTENNADIFFAREA`` of 0.7086 um2, the diffusion of its driver.
 ``reg_wdata[31:10]`` reach no cell and carry no antenna area.
 The abstract has no partial metal or cut areas, so the chip's antenna check counts only the metal that the chip adds to each net.
-The wires inside the macro were checked with the block, and sign-off's antenna check found 0 violations (run r15).
+The wires inside the macro were checked with the block, and the flow's antenna check found 0 violations (run r28).
 A stricter copy of the kit's antenna deck, which gives no credit for a diode that only a higher metal joins, read two gates just over the ratio of 200: the input of ``fanout8659`` at 200.4 and a gate inside ``u_stat0``'s SRAM at 201.9 (run r24, the same layout).
 
 Scan
@@ -527,7 +532,7 @@ Loading the longest chain takes 503 cycles, 20.12 us at 25 MHz.
 Capture, with ``scan_en`` low and ``test_mode`` high, has no constraints of its own, and its data paths are those of mode ``func``.
 The RTL ties ``scan_out`` low because the chains are stitched into the netlist after synthesis.
 A simulation of the chip on the RTL therefore sees no chain.
-Sign-off's equivalence check compares the netlist with the RTL with ``scan_en`` low and leaves ``scan_out`` out (run r15).
+Sign-off's equivalence check compares the netlist with the RTL with ``scan_en`` low and leaves ``scan_out`` out (run r28).
 
 SRAM spacing and the kit's full deck
 -----------------------------------

@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design.
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps uncertainty, and hold is at the fast corner.
 Area is the placed standard-cell area without the macros.
 
-``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10, again in run r15 and last in run r26, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
+``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10, again in run r15, in run r26 and last in run r28, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +280,23 @@ Area is the placed standard-cell area without the macros.
      - 0 markers, KLayout DRC 0, LVS passes; kit's main rules with the SRAMs' layout: none outside the SRAMs
      - 703,842 (sign-off)
      - ``r25_parted_srams.rst``
+   * - r27
+     - a8f4e8c with the ECO's hold margin at 0.08 ns, empty build folder
+     - synthesis to final, with the constraints read on the extraction in the ECO and final stages
+     - +0.221 (flow)
+     - 0
+     - +0.031 (flow)
+     - 0
+     - 0 router markers
+     - not read
+     - ``r27_port_reference.rst``
+   * - r28
+     - a8f4e8c, r27's stages up to detailed routing by their hashes
+     - ECO with hold margin 0.12 ns, final, GDS, views, full sign-off with ``--record`` (every timing item passes), own checks
+     - +0.2246 (sign-off)
+     - 0
+     - +0.0858 (sign-off)
+     - 0
+     - 0 markers, KLayout DRC 0, LVS passes
+     - 708,267 (sign-off)
+     - ``r27_port_reference.rst``

@@ -180,10 +180,39 @@ def list_table(title, header, rows):
     return "\n".join(lines)
 
 
+def check(text, doc_path):
+    """The tables below the marker line of the document must equal those of the abstract, line by line."""
+    try:
+        doc = open(doc_path).read().split("\n")
+    except OSError as error:
+        fail(f"cannot read {doc_path}: {error}")
+    marker, *tables = text.split("\n")
+    head = marker.split(" written by ")[0]
+    starts = [number for number, line in enumerate(doc) if line.startswith(head + " written by ")]
+    if len(starts) != 1:
+        fail(f"{doc_path} has {len(starts)} lines starting '{head} written by', not one")
+    published = doc[starts[0] + 1:starts[0] + 1 + len(tables)]
+    differ = 0
+    for number, (want, have) in enumerate(zip(published, tables), start=starts[0] + 2):
+        if want != have:
+            differ += 1
+            if differ <= 10:
+                print(f"FAIL {doc_path}:{number}: published '{want.strip()}', abstract gives '{have.strip()}'")
+    if len(published) < len(tables):
+        fail(f"{doc_path} ends {len(tables) - len(published)} lines before the tables do")
+    if differ:
+        fail(f"{differ} lines of the pin tables in {doc_path} differ from the abstract")
+    print(f"pin table: PASS, {len(tables)} lines of {doc_path} equal the tables of the abstract")
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: scripts/pin_table.py ABSTRACT.lef")
-    path = sys.argv[1]
+    args = sys.argv[1:]
+    doc_path = None
+    if len(args) == 3 and args[0] == "--check":
+        doc_path, args = args[1], args[2:]
+    if len(args) != 1:
+        sys.exit("usage: scripts/pin_table.py [--check DOC] ABSTRACT.lef")
+    path = args[0]
     macro, size, pins = read_lef(path)
 
     blocks = [f".. pin tables of {macro} written by scripts/pin_table.py from {path}"]
@@ -203,7 +232,11 @@ def main():
     blocks.append(list_table("Supply straps",
                              ["rail", "layer", "straps", "width (um)", "pitch (um)", "x (um)", "y (um)"],
                              supply_rows(pins)))
-    print("\n\n".join(blocks))
+    text = "\n\n".join(blocks)
+    if doc_path:
+        check(text, doc_path)
+    else:
+        print(text)
 
 
 if __name__ == "__main__":
