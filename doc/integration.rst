@@ -550,6 +550,7 @@ Decap cells
 
 The fill outside the SRAM channels is the kit's decap cells wherever one fits, with plain fill cells in the rest, placed before detailed routing.
 The kit gives no capacitance for them. A simulation of the kit's netlists with its device models (``make decap-cap``, typical corner, 1.2 V, 27 C, no layout parasitics) gives 17.92 fF for ``sg13g2_decap_4`` and 35.46 fF for ``sg13g2_decap_8``.
+The layout of run r28 holds 64,644 ``sg13g2_decap_8`` and 9,448 ``sg13g2_decap_4``, 889,600 um2 in all, which give 2,462 pF between VDD and VSS by those figures and leak 54.9 uW at the typical corner (``scripts/physical_cells.py``).
 
 Changes after tape-out
 ----------------------
@@ -558,6 +559,63 @@ The macro carries 47 groups of spare cells, on a grid of 160 x 190 um over the l
 Each group's inputs, the flip-flop's clock and reset included, are tied low by four ``sg13g2_tielo`` cells of the group, and its outputs are open.
 The combinational spares and the tie cells are marked dont_touch in the database, and the flip-flop, which the scan chains leave out while its output is open and its clock tied, is not.
 ``doc/spare_cells.csv`` gives the name, cell and placement of every spare and tie cell, and ``make spare-table`` holds it equal to the layout.
+Each group holds ``sg13g2_inv_1``, ``sg13g2_nand2_1`` and ``sg13g2_nor2_1`` twice and the other cells below once; area and leakage (typical corner) are for all 47 groups, from ``scripts/physical_cells.py`` on the layout of run r28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+     - leakage (nW)
+   * - ``sg13g2_inv_1``
+     - 94
+     - 511.7
+     - 5.92
+   * - ``sg13g2_inv_2``
+     - 47
+     - 341.1
+     - 5.92
+   * - ``sg13g2_nand2_1``
+     - 94
+     - 682.2
+     - 7.64
+   * - ``sg13g2_nor2_1``
+     - 94
+     - 682.2
+     - 7.79
+   * - ``sg13g2_nand3_1``
+     - 47
+     - 426.4
+     - 4.10
+   * - ``sg13g2_a21oi_1``
+     - 47
+     - 426.4
+     - 5.38
+   * - ``sg13g2_o21ai_1``
+     - 47
+     - 426.4
+     - 5.95
+   * - ``sg13g2_mux2_1``
+     - 47
+     - 852.8
+     - 11.58
+   * - ``sg13g2_xor2_1``
+     - 47
+     - 682.2
+     - 8.69
+   * - ``sg13g2_sdfrbpq_1`` (the design's scan flop)
+     - 47
+     - 2,984.7
+     - 33.88
+   * - spares in all
+     - 611
+     - 8,016.0
+     - 96.85
+   * - ``sg13g2_tielo``, four to a group
+     - 188
+     - 1,364.4
+     - 10.88
 
 Models behind the figures
 -------------------------

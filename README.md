@@ -11,34 +11,38 @@ On that layout the full `signoff run signoff/skylark_iqc.toml` in both modes (`f
 Its GDS is not fit for tape-out: two pairs of SRAMs abut top edge to top edge, where the kit's full deck with the SRAMs' layout finds 1,936 M2.b markers (run r23) that sign-off, which reads the SRAMs as black boxes, does not see.
 
 The main line now builds the layout of release 1.1, which is not yet made.
-It parts the facing SRAMs by one row, fills with decap cells and carries 611 spare cells (run r26, `runs/r25_parted_srams.rst`).
-On that layout the kit's main rules with the SRAMs' layout find no marker outside the SRAMs (`make kit-drc`), and every own check passes, but sign-off ends in SIGNOFF FAIL on hold at the fast corner: four stream inputs into the capture flops miss by 0.020 ns in both modes (`signoff/pending`).
-The committed views and `runs/signoff.csv` are r26's, which the flow at 7 threads should rebuild, but no `make signoff` from a clean checkout of the main line has been run yet.
-`signoff/pending` also lists one known weakness of the bench and the tool row for the SRAMs' layout, for which `make kit-drc` stands in.
+It parts the facing SRAMs by one row, fills with decap cells and carries 611 spare cells (runs r25 and r26, `runs/r25_parted_srams.rst`).
+On r26's layout sign-off missed hold at the fast corner on four stream inputs, because the flow picked its port reference before reading any parasitics; run r28 reads the constraints on the extraction and repairs with a wider hold margin (`runs/r27_port_reference.rst`).
+On r28's layout `signoff run` ends in SIGNOFF PASS, with `--release` too, every own check of the time passes, and the kit's main rules with the SRAMs' layout find no marker outside the SRAMs.
+The committed views and `runs/signoff.csv` are r28's.
+r28 is not a release: from r25 on, the west-edge pins stood up to 3.78 um from release 1.0's positions, which the integration notes publish, and `make pin-table`, new, fails on it (design review H6).
+The flow now places the west pins as in release 1.0 (run r29), and no `make signoff` from a clean checkout of the main line has been run yet.
+`signoff/pending` lists one known weakness of the bench and the tool row for the SRAMs' layout, for which `make kit-drc` stands in.
 
 The RTL is frozen (see RTL freeze below).
 
-![routed layout, run r26](runs/r26_routed.png)
+![routed layout, run r28](runs/r28_routed.png)
 
 ## Targets and results
 
-Release 1.1's targets against release 1.0, on r26's layout (sign-off unless marked own):
+Release 1.1's targets against release 1.0, on r28's layout (sign-off unless marked own):
 
-| target | release 1.0 (r15) | r26 | met |
+| target | release 1.0 (r15) | r28 | met |
 |---|---|---|---|
-| setup WNS, slow, func / shift, at least +0.185 ns | +0.235 / +6.942 ns | +0.221 / +6.856 ns, TNS 0 | yes |
-| hold WNS, fast, func / shift, at least +0.030 ns | +0.052 / +0.052 ns | -0.020 / -0.020 ns (4 input endpoints) | no |
-| hold WNS, slow and typical | +0.141, +0.100 ns | +0.145, +0.034 ns | |
-| power, workload, typical, at most 23.86 mW | 23.39 mW | 23.15 mW (leakage 0.067 mW, of it decaps 0.055 and spares 0.0001) | yes |
+| setup WNS, slow, func / shift, at least +0.185 ns | +0.235 / +6.942 ns | +0.225 / +6.857 ns, TNS 0 | yes |
+| hold WNS, fast, func / shift, at least +0.030 ns | +0.052 / +0.052 ns | +0.086 / +0.086 ns, TNS 0 | yes |
+| hold WNS, slow and typical (func / shift) | +0.141, +0.100 ns | +0.277, +0.179 / +0.159 ns | |
+| power, workload, typical, at most 23.86 mW | 23.39 mW | 23.19 mW (leakage 0.067 mW, of it decaps 0.055 and spares with their ties 0.0001) | yes |
 | clock power, at most 6.10 mW | 5.98 mW | 5.66 mW | yes |
-| kit's main rules with the SRAMs' layout (own) | 1,936 M2.b outside the SRAMs | none outside; 6,144 off-grid pins inside, each SRAM as its layout alone | yes |
-| kit's extra rules with the SRAMs' layout (own) | not run as a check | not finished in this session | open |
+| kit's main rules with the SRAMs' layout (own) | 1,936 M2.b outside the SRAMs | none outside on r26; r28 within the extra-rule run below | |
+| kit's main and extra rules with the SRAMs' layout (own, `make kit-drc-full`) | not run as a check | see the run record of r28 | |
 | DRC, LVS, antenna, router markers | 0, passes, 0, 0 | 0, passes, 0, 0 | yes |
-| IR drop over the pins / from the chip mesh (own) | 0.110% / 0.44% VDD, 0.46% VSS | 0.178% / 1.12% VDD, 0.69% VSS | yes (3% / 1.5%) |
-| core_clk skew slow / fast (own, aim 0.2 ns) | 0.406 / 0.187 ns | 0.590 / 0.257 ns | open |
-| core_clk insertion slow / fast (own) | 1.794-2.201 / 0.702-0.889 ns | 1.786-2.377 / 0.698-0.955 ns | |
-| placed cells, cell area | 49,711, 689,548 um2 | 50,860, 703,842 um2, with 611 spares and 188 tie cells | |
-| decaps | none | 74,455 cells, 894,156 um2, 2,474 pF | |
+| pin positions as in release 1.0 (own, `make pin-table`) | the published tables | 9 rows of the west edge moved by 0.42 to 3.78 um | no; flow fixed for r29 |
+| IR drop over the pins / from the chip mesh (own) | 0.110% / 0.44% VDD, 0.46% VSS | 0.179% / 1.12% VDD, 0.69% VSS | yes (3% / 1.5%) |
+| core_clk skew slow / fast (own, aim 0.2 ns) | 0.406 / 0.187 ns | 0.590 / 0.256 ns | open |
+| core_clk insertion slow / fast (own) | 1.794-2.201 / 0.702-0.889 ns | 1.786-2.376 / 0.698-0.954 ns | |
+| placed cells, cell area | 49,711, 689,548 um2 | 51,131, 708,267 um2, with 611 spares and 188 tie cells | |
+| decaps | none | 74,092 cells, 889,600 um2, 2,462 pF | |
 | scan | 4,081 flops on 9 chains | 4,081 flops on 9 chains, 47 spare flops left out (own) | yes |
 
 The table below gives release 1.0's figures.
@@ -97,11 +101,11 @@ Each release is named by its commit, with the run that its figures come from and
 | release | commit | run of its figures | clean-checkout run |
 |---|---|---|---|
 | 1.0 | 477872e | r15 (flow 4809934, views and sign-off record 377831b) | r17 |
-| 1.1 | not made | r26 (flow 28b40fb, views 7a13710) so far, SIGNOFF FAIL on fast hold | not run |
+| 1.1 | not made | r28 (flow a8f4e8c, views and sign-off record e06a9f7) so far: SIGNOFF PASS and `--release` PASS, but pins moved from release 1.0's | not run |
 
 Release 1.0. Closed: specification, interface, design review, reference model, full RTL, self-checking bench with coverage and mutants in CI, the workload compared with the model and a 256-fold run, constraints for both modes, the flow from synthesis through an ECO on sign-off's extraction to GDS with its own clock tree, full sign-off in both modes (SIGNOFF PASS, run r15), the hand-off views and their checks, the scan shift check through all nine chains, the four-state reset check, and RTL freeze.
-Open, listed in `signoff/pending`: two mutants that change nothing at the ports, the hold miss at the fast corner on r26's layout, and the tool row for the SRAMs' layout, which sign-off's DRC does not read and `make kit-drc` checks instead (design review G8, H3).
-Open, not in sign-off: the clock skew of 0.41 ns at the slow corner (0.19 ns fast) is above the aim of 0.2 ns after routing, although the tree read 0.12 ns before routing (run r15), and on r26's layout it is 0.590 ns slow and 0.257 ns fast.
+Open, listed in `signoff/pending`: two mutants that change nothing at the ports, and the tool row for the SRAMs' layout, which sign-off's DRC does not read and `make kit-drc` checks instead (design review G8, H3).
+Open, not in sign-off: the clock skew of 0.41 ns at the slow corner (0.19 ns fast) is above the aim of 0.2 ns after routing, although the tree read 0.12 ns before routing (run r15), and on r28's layout it is 0.590 ns slow and 0.256 ns fast.
 Three attempts missed it and none was kept: the clock on Metal4 and Metal5 (run r18, 0.43 ns), balancing the routed tree again with delay buffers (run r19, 0.40 ns), and balancing it by drive strength on its own extraction in passes (runs r21 and r22), whose best, 0.231 ns slow and 0.122 ns fast, read 7.36 mW of clock power against 5.98 mW and +0.143 ns of setup against +0.235 ns in sign-off after the ECO, and missed removal in shift mode by 0.002 ns.
 What limits it is the route of the long clock nets, known only once the signals are routed around them and changed by every edit of the tree (`runs/r18_skew_after_routing.rst`, `runs/r21_clock_on_extraction.rst`).
 Not checked in sign-off: the inside of the SRAMs, which its DRC and LVS take as black boxes, and metal density after the chip's fill. The kit's full DRC deck was run once with the SRAMs' layout (run r23).
@@ -122,7 +126,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 
 runs the checks of continuous integration (on a clean clone of c756c6c it took 4 minutes 54 seconds on one machine, and of a3108bd 13 minutes on the machine of run r24): the model's self-checks, the bench with coverage and mutants through `signoff run signoff/skylark_iqc.toml --only lock,design,bench,coverage,mutants`, the four-state reset check in Icarus and its failing case, the flow through global placement with its own failing checks and the floorplan check, and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds every result to GDS from a clean checkout, builds the hand-off views, runs the full `signoff run` and then the project's own checks: the kit's main DRC rules with the SRAMs' layout (`make kit-drc`, about 46 minutes at 4 processes in run r26), the spare table and the decap capacitance, floorplan, the clock report (skew and insertion delay by level) and the register-file report on each corner's extraction, IR drop fed from the chip's mesh, the scan shift through every chain, the four-state reset check, the checks of the views, and the bench's 256-fold run against the model (`make long-bench`), each with its failing case.
+`make signoff` rebuilds every result to GDS from a clean checkout, builds the hand-off views, runs the full `signoff run` and then the project's own checks: the kit's main DRC rules with the SRAMs' layout (`make kit-drc`, about 46 minutes at 4 processes in run r26), the spare table and the decap capacitance, the pin tables of the integration notes against the built abstract (`make pin-table`), floorplan, the clock report (skew and insertion delay by level) and the register-file report on each corner's extraction, IR drop fed from the chip's mesh, the scan shift through every chain, the four-state reset check, the checks of the views, and the bench's 256-fold run against the model (`make long-bench`), each with its failing case.
 The 256-fold run takes 4,660,885 cycles of the design, 13 s of simulation after about 2.5 minutes of Verilator build (run r15's own checks).
 The flow's results repeat exactly at a fixed thread count, and every run record names its own. The default is 7 threads (`NUM_CORES`), the count of run r15, whose views and record are committed; at another count the layout differs and sign-off's rebuilt and record checks fail.
 The time of `make signoff` depends on the machine, and each time here is that of one run on its machine.
