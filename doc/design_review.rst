@@ -177,5 +177,5 @@ A second reading of the plan later added rows S1 to S5, the closure of the layou
    * - H6
      - The pin stage spreads the west-edge pins from 20 um above the west stack's top, and parting the facing SRAMs raised that top by 3.78 um, so the layouts of runs r25 to r28 moved the stream and correction pins by 0.42 to 3.78 um from release 1.0's positions, which the integration notes publish. No check compared the abstract's pins with the published positions.
      - major
-     - ``flow/pin_place.tcl`` counts the west pins from where the stack's top stood in release 1.0, and ``make pin-table`` fails when the abstract's pin tables differ from the integration notes (failing case: notes with one pin moved).
-     - ``make pin-table`` on runs r28 (fails, 9 rows) and r29; ``runs/r27_port_reference.rst``
+     - ``make pin-table`` fails when the abstract's pin tables differ from the integration notes (failing case: notes with one pin moved); it fails on the main line's layout (run r28). Counting the west pins from where the stack's top stood in release 1.0 (run r29) passes it, but that layout missed the setup target and the block's IR limit, so the flow does not carry it yet. Open.
+     - ``make pin-table`` on runs r28 (fails, 9 rows) and r29 (passes); ``runs/r27_port_reference.rst``

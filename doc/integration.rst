@@ -408,15 +408,20 @@ The workload draws 23.19 mW at 122.88 MHz at the typical corner (run r28), about
      - VSS
      - run
    * - fed over all TopMetal1 pins with ideal supplies (sign-off)
-     - 0.104% (1.25 mV)
-     - 0.110% (1.31 mV)
-     - r15
+     - 0.179% (2.14 mV)
+     - 0.145% (1.74 mV)
+     - r28
    * - fed only at the crossings of the 150 um mesh (the block's IR check, limit 1.5%)
+     - 1.12% (13.40 mV)
+     - 0.69% (8.27 mV)
+     - r28
+   * - the same mesh, release 1.0
      - 0.44% (5.25 mV)
      - 0.46% (5.50 mV)
      - r15
 
 Both drops and the power are estimates at the typical corner alone.
+The worst VDD node from the mesh (r28) lies on a Metal1 rail that ends at the core-side halo of ``u_stat2`` 52.8 um beyond its last via stack to the straps, under a clock buffer.
 
 Keep-out
 --------
@@ -628,21 +633,21 @@ Models behind the figures
      - cell and SRAM models
      - parasitics and activity
    * - setup and hold at the slow and fast corners, clock insertion delay, the Liberty views
-     - r15
+     - r28
      - the kit's cells at 1.08 V 125 C and 1.32 V -40 C, the kit's SRAM Liberty at 1.08 V 125 C and 1.32 V -55 C
      - extraction with the kit's nominal rules, the capacitance scaled by 1.12 at the slow and 0.88 at the fast corner
    * - setup and hold at the typical corner
-     - r15
+     - r28
      - the kit's cells and SRAMs at 1.20 V 25 C
      - nominal extraction
    * - power and static IR drop
-     - r15
+     - r28
      - the kit's cells and SRAMs at 1.20 V 25 C, typical alone
      - the workload's activity from a simulation without cell delays, so glitch power is left out
    * - DRC and LVS
-     - r15
+     - r28
      - the SRAMs as black boxes, not checked inside
-     - the kit's main rules with the SRAMs' layout: ``make kit-drc`` (run r26), see SRAM spacing and the kit's full deck
+     - the kit's main rules with the SRAMs' layout: ``make kit-drc-full`` (run r28), see SRAM spacing and the kit's full deck
    * - metal density
      - r12
      - the GDS with the kit's SRAM layouts

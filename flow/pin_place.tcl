@@ -47,11 +47,7 @@ foreach inst [$block getInsts] {
 # 0.144 um2 minimum area of Metal2 and Metal3 (M2.d markers in run r04).
 suppress_message PPL 70
 set clearance [ord::microns_to_dbu 20.0]
-# The west pins keep release 1.0's positions, so that a chip laid out for it
-# meets the same pins. There the west stack ended one row (3.78 um) lower,
-# since its facing macros abutted; parted, its top stands 16.22 um below the
-# lowest pin. Counted from the new top, the pins moved up by 0.42 to 3.78 um.
-set west_low [expr {$west_top - [ord::microns_to_dbu 3.78] + $clearance}]
+set west_low [expr {$west_top + $clearance}]
 set west_high [expr {[$die yMax] - $clearance}]
 set west_step [expr {($west_high - $west_low) / ([llength $west_ports] - 1)}]
 set track_y [ord::microns_to_dbu 0.42]

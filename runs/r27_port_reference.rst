@@ -196,6 +196,14 @@ Run one by one (``make CHECK NUM_CORES=2``) after sign-off on r28's build folder
 - Integrator-side timing on r28's Liberty: 284 port slacks at each corner within 0.075 ns of sign-off; worst difference 0.026 ns (``ref_i[6]`` setup, slow).
 - ``check-views-timing-fails`` now reads the model without OCV that ``flow/views_timing.tcl`` writes beside r28's views: 120 of 284 port slacks fail at slow, among them every ``fb_q`` setup, by 0.159 to 0.163 ns.
 - ``make pin-table`` (new, see below) fails: 9 rows of the west edge differ from the integration notes.
+- ``make kit-drc-full NUM_CORES=2`` (the kit's deck, main and extra rules, density off, on r28's GDS with the SRAMs' layout merged): no marker outside the SRAMs, and in each SRAM only ``metal1_pin_Offgrid``, 512 per 512x32 and 1,024 per 512x64 macro, equal to its layout alone (the deck ran 4,521 s on the design, then once on each SRAM alone). ``make kit-drc-fails`` finds M2.b outside two abutted SRAMs.
+
+::
+
+   rule                              outside
+   none                                    0
+   ...
+   PASS kit DRC: no marker outside the SRAMs, and the 6144 markers in 8 SRAM instances match their masters alone
 
 Pin positions
 -------------
@@ -207,3 +215,69 @@ Nothing compared the abstract's pins with the notes, so r25 to r28 did not show 
 ``make pin-table`` now generates the tables from the built abstract and fails on any line that differs from the notes; its failing case gives it notes with ``ref_valid`` 0.42 um lower.
 On r28 it fails with 9 differing rows; on release 1.0's abstract (477872e) it passes.
 Run r29 counts the west pins from where the stack's top stood in release 1.0 (``flow/pin_place.tcl``).
+
+r29: west pins at release 1.0's positions
+-----------------------------------------
+
+Run r29 makes the layout again from the pin stage with ``flow/pin_place.tcl`` of 207ab37 (the west pins counted from the stack's top of release 1.0), at 7 threads, in a second work tree with the build folder of r28 up to macro placement; every later stage ran anew.
+Its global route ran in a session whose ``make`` had been stopped by mistake; the stage ended on its own with its database written, its input hash was written by hand, and ``make`` went on from detailed routing.
+``make pin-table`` on r29's abstract passes: the 157 lines of the integration notes' pin tables equal those of the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow setup WNS, ns (the flow's own reports)
+     - r27 / r28
+     - r29
+   * - after the tree and its repair
+     - -0.291
+     - +0.020
+   * - end of global route
+     - -0.282
+     - -0.256
+   * - ECO, before the repair
+     - +0.175
+     - +0.063
+   * - ECO, after the repair, changed nets estimated
+     - +0.253
+     - +0.200
+   * - final extraction: slow setup / fast hold
+     - +0.225 / +0.086 (r28)
+     - +0.044 / +0.102
+
+The ECO of r29 inserted 6 buffers and 58 hold buffers, resized 1 cell, and routed 893 nets again (447 cells changed).
+Setup then lost 0.156 ns between the ECO's estimate and the routed extraction on ``u_cmac`` ``result[7]``, against 0.03 ns in r28, which leaves r29 0.14 ns short of the release's +0.185 ns.
+Why the rerouted nets slowed that path was not analysed; the setup margin of the ECO (0.25 ns) was not reached in its repair (+0.200 ns), so the repair had run out of moves before the routing loss.
+
+``signoff run signoff/skylark_iqc.toml -D build=build/skylark_iqc -j 6 --out build/signoff/full --record`` on r29's layout and views, 34 minutes: SIGNOFF PASS, 30 passed; the record that it wrote was not kept.
+Setup WNS slow +0.0436 ns (func, ``u_cmac`` ``rounded_im[18]`` to ``result[7]``) and +6.859 ns (shift); hold fast +0.102 ns (func) and +0.076 ns (shift), typical +0.156 ns (func); power 23.35 mW, clock 5.87 mW; IR over the pins 0.455%; clock skew 0.489 ns; 51,074 placed cells, 706,930 um2.
+
+Own checks on r29 (``make CHECK NUM_CORES=2``, its build folder): floorplan, scan shift (9 chains, 4,081 flops) and the clock report pass.
+Clock: ``core_clk`` slow insertion 1.829 to 2.345 ns, skew 0.516 ns; fast 0.748 to 0.902 ns, skew 0.155 ns. Register file: worst operand slack +0.281 ns.
+The spare table fails, as it must: the spares were placed again with the rest, so ``doc/spare_cells.csv`` holds r28's locations.
+IR from the chip's mesh fails: VDD 3.77% (45.20 mV) against 1.5%, VSS 0.72%.
+
+::
+
+   VDD: 249 feed points, worst static drop 45.20 mV, 3.77% of 1.2 V
+   VSS: 222 feed points, worst static drop 8.62 mV, 0.72% of 1.2 V
+   IR check: 1 failures
+
+The 34 nodes over 1.5% lie on one Metal1 rail, y = 491.40 um, between x = 1257 and 1270 um, at ``clkbuf_core_clk_4_996`` beside the core-side halo of ``u_stat2``, just above the gap.
+That rail runs from x = 429.12 to 1272.48 um, where the halo begins, and its last via stack to the TopMetal1 straps stands at x = 1219.68 um: the next strap, at 1295.28 um, lies over the macro.
+So the clock buffer draws its current through 52.8 um of Metal1 rail fed from one end.
+The worst VDD node of r26 and r28 (1.12%) sits at the same place, at ``clkbuf_core_clk_4_978`` on the rail above; r29's tree put a buffer with more current on the stub.
+A fix needs a strap or a via stack near the halo's edge for the rails that end there, or a keep-out for clock buffers on such stubs; neither was tried.
+
+Outcome
+-------
+
+r28 meets every timing, power and DRC target of release 1.1 and passes ``signoff run --release``, but its west pins moved from release 1.0's.
+r29 holds the pins but misses the setup target (+0.044 ns in the flow, 0.14 ns short) and the block's IR limit from the chip's mesh.
+The main line keeps r28's flow, views and record; ``flow/pin_place.tcl`` there is r28's, and r29's change is the one of commit 207ab37, reverted after this run:
+
+::
+
+   set west_low [expr {$west_top - [ord::microns_to_dbu 3.78] + $clearance}]
+
+Release 1.1 is not made. Not run: ``make signoff`` from a clean checkout (a clean clone of a8f4e8c at 7 threads rebuilt r27's stages up to global routing, whose database gave the detailed-routing stage the same input hash as r27's, and was stopped in detailed routing to give r29 the cores); ``make kit-drc`` and ``kit-drc-full`` on r29.

@@ -300,3 +300,13 @@ Area is the placed standard-cell area without the macros.
      - 0 markers, KLayout DRC 0, LVS passes
      - 708,267 (sign-off)
      - ``r27_port_reference.rst``
+   * - r29
+     - 207ab37 (west pins at release 1.0's positions), r28's stages up to macro placement by their hashes
+     - pin placement to GDS, views, sign-off, own checks; not kept (setup and IR from the chip's mesh missed)
+     - +0.044 (flow)
+     - 0
+     - +0.102 (flow)
+     - 0
+     - 0 router markers
+     - not read
+     - ``r27_port_reference.rst``

@@ -13,10 +13,11 @@ Its GDS is not fit for tape-out: two pairs of SRAMs abut top edge to top edge, w
 The main line now builds the layout of release 1.1, which is not yet made.
 It parts the facing SRAMs by one row, fills with decap cells and carries 611 spare cells (runs r25 and r26, `runs/r25_parted_srams.rst`).
 On r26's layout sign-off missed hold at the fast corner on four stream inputs, because the flow picked its port reference before reading any parasitics; run r28 reads the constraints on the extraction and repairs with a wider hold margin (`runs/r27_port_reference.rst`).
-On r28's layout `signoff run` ends in SIGNOFF PASS, with `--release` too, every own check of the time passes, and the kit's main rules with the SRAMs' layout find no marker outside the SRAMs.
+On r28's layout `signoff run` ends in SIGNOFF PASS, with `--release` too, and the kit's main and extra rules with the SRAMs' layout find no marker outside the SRAMs (`make kit-drc-full`); every own check passes except `make pin-table`, which is new.
 The committed views and `runs/signoff.csv` are r28's.
 r28 is not a release: from r25 on, the west-edge pins stood up to 3.78 um from release 1.0's positions, which the integration notes publish, and `make pin-table`, new, fails on it (design review H6).
-The flow now places the west pins as in release 1.0 (run r29), and no `make signoff` from a clean checkout of the main line has been run yet.
+Run r29 placed the west pins as in release 1.0 and passes `make pin-table`, but on its new placement setup ended at +0.044 ns in the flow against the target of +0.185 ns, and the IR drop from the chip's mesh at 3.77% on a Metal1 rail stub beside `u_stat2` against 1.5%, so the main line keeps r28's flow (`runs/r27_port_reference.rst`).
+No `make signoff` from a clean checkout of the main line has been run yet.
 `signoff/pending` lists one known weakness of the bench and the tool row for the SRAMs' layout, for which `make kit-drc` stands in.
 
 The RTL is frozen (see RTL freeze below).
@@ -34,10 +35,9 @@ Release 1.1's targets against release 1.0, on r28's layout (sign-off unless mark
 | hold WNS, slow and typical (func / shift) | +0.141, +0.100 ns | +0.277, +0.179 / +0.159 ns | |
 | power, workload, typical, at most 23.86 mW | 23.39 mW | 23.19 mW (leakage 0.067 mW, of it decaps 0.055 and spares with their ties 0.0001) | yes |
 | clock power, at most 6.10 mW | 5.98 mW | 5.66 mW | yes |
-| kit's main rules with the SRAMs' layout (own) | 1,936 M2.b outside the SRAMs | none outside on r26; r28 within the extra-rule run below | |
-| kit's main and extra rules with the SRAMs' layout (own, `make kit-drc-full`) | not run as a check | see the run record of r28 | |
+| kit's main and extra rules with the SRAMs' layout (own, `make kit-drc-full`) | 1,936 M2.b outside the SRAMs (r23) | none outside; 6,144 off-grid pins inside, each SRAM as its layout alone | yes |
 | DRC, LVS, antenna, router markers | 0, passes, 0, 0 | 0, passes, 0, 0 | yes |
-| pin positions as in release 1.0 (own, `make pin-table`) | the published tables | 9 rows of the west edge moved by 0.42 to 3.78 um | no; flow fixed for r29 |
+| pin positions as in release 1.0 (own, `make pin-table`) | the published tables | 9 rows of the west edge moved by 0.42 to 3.78 um | no (r29 held them, but missed setup and IR) |
 | IR drop over the pins / from the chip mesh (own) | 0.110% / 0.44% VDD, 0.46% VSS | 0.179% / 1.12% VDD, 0.69% VSS | yes (3% / 1.5%) |
 | core_clk skew slow / fast (own, aim 0.2 ns) | 0.406 / 0.187 ns | 0.590 / 0.256 ns | open |
 | core_clk insertion slow / fast (own) | 1.794-2.201 / 0.702-0.889 ns | 1.786-2.376 / 0.698-0.954 ns | |
