@@ -97,7 +97,7 @@ route: cts
 
 # timing repair on extracted parasitics, with the changed nets routed again
 eco: route
-	$(call run_stage,5_3_eco,eco.tcl,$(BUILD)/5_2_detail_route.odb flow/eco.tcl flow/port_reference.tcl flow/route_layers.tcl flow/electrical.tcl flow/route_detail.tcl $(COMMON))
+	$(call run_stage,5_3_eco,eco.tcl,$(BUILD)/5_2_detail_route.odb flow/eco.tcl flow/port_reference.tcl flow/pin_hold.tcl flow/route_layers.tcl flow/electrical.tcl flow/route_detail.tcl $(COMMON))
 
 # final database, DEF, netlist and extracted timing
 final: eco

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/port_reference.tcl
+source flow/pin_hold.tcl
 read_db $build_dir/5_2_detail_route.odb
 set ::clock_tree_built 1
 
@@ -95,6 +96,11 @@ foreach inst [lsort -unique $changed_insts] {
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     dict set nets [$net getName] $net
   }
+}
+# The west pins go back to release 1.0's positions, and their nets are routed
+# again with the others (flow/pin_hold.tcl).
+foreach net [hold_west_pins] {
+  dict set nets [$net getName] $net
 }
 foreach net [dict values $nets] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
