@@ -177,5 +177,5 @@ A second reading of the plan later added rows S1 to S5, the closure of the layou
    * - H6
      - The pin stage spreads the west-edge pins from 20 um above the west stack's top, and parting the facing SRAMs raised that top by 3.78 um, so the layouts of runs r25 to r28 moved the stream and correction pins by 0.42 to 3.78 um from release 1.0's positions, which the integration notes publish. No check compared the abstract's pins with the published positions.
      - major
-     - ``make pin-table`` fails when the abstract's pin tables differ from the integration notes (failing case: notes with one pin moved); it fails on the main line's layout (run r28). Counting the west pins from where the stack's top stood in release 1.0 (run r29) passes it, but that layout missed the setup target and the block's IR limit, so the flow does not carry it yet. Open.
-     - ``make pin-table`` on runs r28 (fails, 9 rows) and r29 (passes); ``runs/r27_port_reference.rst``
+     - ``make pin-table`` fails when the abstract's pin tables differ from the integration notes (failing case: notes with one pin moved). Counting the west pins from where the stack's top stood in release 1.0 at the pin stage (run r29) passed it, but changed the whole placement, which then missed the setup target and the block's IR limit. The ECO stage now moves the west pins to release 1.0's positions on the routed design (``flow/pin_hold.tcl``), and routes only their nets again; it stops if a pin does not stand where the pin stage's slots put it before the move, or where release 1.0's put it after. Closed by run r30.
+     - ``make pin-table`` on runs r28 (fails, 9 rows), r29 and r30 (pass); ``runs/r27_port_reference.rst``, ``runs/r30_pin_hold.rst``

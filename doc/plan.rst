@@ -470,6 +470,7 @@ Release 1.0 abutted these edges, where the kit's full deck found 1,936 M2.b mark
 The A_DOUT capture flip-flops and the SRAMs' tie cells are placed in the channels at the pins that they serve.
 The execution cluster sits in the centre with the register file in its middle, and the FFT butterfly between the cluster and the west stack.
 The stream and correction pins are on the west edge above the west stack, and the register port, clocks, resets and test pins on the south edge between the stacks.
+The pins keep release 1.0's positions, which the integration notes publish: the west pins stand as they did when the west stack was one row lower, and a change to the stacks moves no pin.
 
 The power grid uses Metal1 rails and vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, which are also the block's VDD and VSS pins.
 Metal5 straps cross the SRAMs' Metal4 supply pins.

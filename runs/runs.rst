@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design.
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps uncertainty, and hold is at the fast corner.
 Area is the placed standard-cell area without the macros.
 
-``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10, again in run r15, in run r26 and last in run r28, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
+``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10, again in run r15, in run r26, in run r28 and last in run r30, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +310,13 @@ Area is the placed standard-cell area without the macros.
      - 0 router markers
      - not read
      - ``r27_port_reference.rst``
+   * - r30
+     - 9fa3cba (west pins moved back by the ECO stage), r28's stages up to detailed routing by their hashes
+     - ECO to GDS, views, sign-off with ``--record`` (SIGNOFF PASS), own checks
+     - +0.2246
+     - 0
+     - +0.0836
+     - 0
+     - 0 router markers, 0 DRC
+     - 708,267 (sign-off)
+     - ``r30_pin_hold.rst``

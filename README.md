@@ -10,37 +10,35 @@ On that layout the full `signoff run signoff/skylark_iqc.toml` in both modes (`f
 `make signoff` from a clean checkout of the release commit rebuilt that layout and ended in SIGNOFF PASS with every own check passing (runs r17 and r24).
 Its GDS is not fit for tape-out: two pairs of SRAMs abut top edge to top edge, where the kit's full deck with the SRAMs' layout finds 1,936 M2.b markers (run r23) that sign-off, which reads the SRAMs as black boxes, does not see.
 
-The main line now builds the layout of release 1.1, which is not yet made.
+The main line builds the layout of release 1.1.
 It parts the facing SRAMs by one row, fills with decap cells and carries 611 spare cells (runs r25 and r26, `runs/r25_parted_srams.rst`).
-On r26's layout sign-off missed hold at the fast corner on four stream inputs, because the flow picked its port reference before reading any parasitics; run r28 reads the constraints on the extraction and repairs with a wider hold margin (`runs/r27_port_reference.rst`).
-On r28's layout `signoff run` ends in SIGNOFF PASS, with `--release` too, and the kit's main and extra rules with the SRAMs' layout find no marker outside the SRAMs (`make kit-drc-full`); every own check passes except `make pin-table`, which is new.
-The committed views and `runs/signoff.csv` are r28's.
-r28 is not a release: from r25 on, the west-edge pins stood up to 3.78 um from release 1.0's positions, which the integration notes publish, and `make pin-table`, new, fails on it (design review H6).
-Run r29 placed the west pins as in release 1.0 and passes `make pin-table`, but on its new placement setup ended at +0.044 ns in the flow against the target of +0.185 ns, and the IR drop from the chip's mesh at 3.77% on a Metal1 rail stub beside `u_stat2` against 1.5%, so the main line keeps r28's flow (`runs/r27_port_reference.rst`).
-No `make signoff` from a clean checkout of the main line has been run yet.
+Its ECO and final stages read the constraints on the extraction, as sign-off does, and repair hold with a wider margin (run r28, `runs/r27_port_reference.rst`).
+Parting the SRAMs raised the west stack by 3.78 um and with it the west-edge pins; the ECO stage now moves them back to release 1.0's positions on the routed design, so that only their nets are routed again (run r30, `runs/r30_pin_hold.rst`, design review H6).
+On r30's layout `signoff run` ends in SIGNOFF PASS, with `--release` too, the kit's main and extra rules with the SRAMs' layout find no marker outside the SRAMs (`make kit-drc-full`), and every other own check passes, `make pin-table` included.
+The committed views and `runs/signoff.csv` are r30's.
 `signoff/pending` lists one known weakness of the bench and the tool row for the SRAMs' layout, for which `make kit-drc` stands in.
 
 The RTL is frozen (see RTL freeze below).
 
-![routed layout, run r28](runs/r28_routed.png)
+![routed layout, run r30](runs/r30_routed.png)
 
 ## Targets and results
 
-Release 1.1's targets against release 1.0, on r28's layout (sign-off unless marked own):
+Release 1.1's targets against release 1.0, on r30's layout (sign-off unless marked own):
 
-| target | release 1.0 (r15) | r28 | met |
+| target | release 1.0 (r15) | r30 | met |
 |---|---|---|---|
 | setup WNS, slow, func / shift, at least +0.185 ns | +0.235 / +6.942 ns | +0.225 / +6.857 ns, TNS 0 | yes |
-| hold WNS, fast, func / shift, at least +0.030 ns | +0.052 / +0.052 ns | +0.086 / +0.086 ns, TNS 0 | yes |
+| hold WNS, fast, func / shift, at least +0.030 ns | +0.052 / +0.052 ns | +0.084 / +0.084 ns, TNS 0 | yes |
 | hold WNS, slow and typical (func / shift) | +0.141, +0.100 ns | +0.277, +0.179 / +0.159 ns | |
 | power, workload, typical, at most 23.86 mW | 23.39 mW | 23.19 mW (leakage 0.067 mW, of it decaps 0.055 and spares with their ties 0.0001) | yes |
 | clock power, at most 6.10 mW | 5.98 mW | 5.66 mW | yes |
 | kit's main and extra rules with the SRAMs' layout (own, `make kit-drc-full`) | 1,936 M2.b outside the SRAMs (r23) | none outside; 6,144 off-grid pins inside, each SRAM as its layout alone | yes |
 | DRC, LVS, antenna, router markers | 0, passes, 0, 0 | 0, passes, 0, 0 | yes |
-| pin positions as in release 1.0 (own, `make pin-table`) | the published tables | 9 rows of the west edge moved by 0.42 to 3.78 um | no (r29 held them, but missed setup and IR) |
+| pin positions as in release 1.0 (own, `make pin-table`) | the published tables | the published tables; the ECO stage moves 86 west pins back by 0.42 to 3.78 um | yes |
 | IR drop over the pins / from the chip mesh (own) | 0.110% / 0.44% VDD, 0.46% VSS | 0.179% / 1.12% VDD, 0.69% VSS | yes (3% / 1.5%) |
-| core_clk skew slow / fast (own, aim 0.2 ns) | 0.406 / 0.187 ns | 0.590 / 0.256 ns | open |
-| core_clk insertion slow / fast (own) | 1.794-2.201 / 0.702-0.889 ns | 1.786-2.376 / 0.698-0.954 ns | |
+| core_clk skew slow / fast (own, aim 0.2 ns) | 0.406 / 0.187 ns | 0.589 / 0.256 ns | open |
+| core_clk insertion slow / fast (own) | 1.794-2.201 / 0.702-0.889 ns | 1.786-2.375 / 0.698-0.954 ns | |
 | placed cells, cell area | 49,711, 689,548 um2 | 51,131, 708,267 um2, with 611 spares and 188 tie cells | |
 | decaps | none | 74,092 cells, 889,600 um2, 2,462 pF | |
 | scan | 4,081 flops on 9 chains | 4,081 flops on 9 chains, 47 spare flops left out (own) | yes |
@@ -101,11 +99,11 @@ Each release is named by its commit, with the run that its figures come from and
 | release | commit | run of its figures | clean-checkout run |
 |---|---|---|---|
 | 1.0 | 477872e | r15 (flow 4809934, views and sign-off record 377831b) | r17 |
-| 1.1 | not made | r28 (flow a8f4e8c, views and sign-off record e06a9f7) so far: SIGNOFF PASS and `--release` PASS, but pins moved from release 1.0's | not run |
+| 1.1 | not yet named | r30 (flow 9fa3cba, views and sign-off record 5df1035): SIGNOFF PASS, every own check passing | r31, from a clean clone, not finished when this line was written |
 
 Release 1.0. Closed: specification, interface, design review, reference model, full RTL, self-checking bench with coverage and mutants in CI, the workload compared with the model and a 256-fold run, constraints for both modes, the flow from synthesis through an ECO on sign-off's extraction to GDS with its own clock tree, full sign-off in both modes (SIGNOFF PASS, run r15), the hand-off views and their checks, the scan shift check through all nine chains, the four-state reset check, and RTL freeze.
 Open, listed in `signoff/pending`: two mutants that change nothing at the ports, and the tool row for the SRAMs' layout, which sign-off's DRC does not read and `make kit-drc` checks instead (design review G8, H3).
-Open, not in sign-off: the clock skew of 0.41 ns at the slow corner (0.19 ns fast) is above the aim of 0.2 ns after routing, although the tree read 0.12 ns before routing (run r15), and on r28's layout it is 0.590 ns slow and 0.256 ns fast.
+Open, not in sign-off: the clock skew of 0.41 ns at the slow corner (0.19 ns fast) is above the aim of 0.2 ns after routing, although the tree read 0.12 ns before routing (run r15), and on r30's layout it is 0.589 ns slow and 0.256 ns fast.
 Three attempts missed it and none was kept: the clock on Metal4 and Metal5 (run r18, 0.43 ns), balancing the routed tree again with delay buffers (run r19, 0.40 ns), and balancing it by drive strength on its own extraction in passes (runs r21 and r22), whose best, 0.231 ns slow and 0.122 ns fast, read 7.36 mW of clock power against 5.98 mW and +0.143 ns of setup against +0.235 ns in sign-off after the ECO, and missed removal in shift mode by 0.002 ns.
 What limits it is the route of the long clock nets, known only once the signals are routed around them and changed by every edit of the tree (`runs/r18_skew_after_routing.rst`, `runs/r21_clock_on_extraction.rst`).
 Not checked in sign-off: the inside of the SRAMs, which its DRC and LVS take as black boxes, and metal density after the chip's fill. The kit's full DRC deck was run once with the SRAMs' layout (run r23).
