@@ -29,7 +29,7 @@ include kitdrc.mk
 
 .PHONY: all synth floorplan global-place place cts route eco final gds layout-image routed-image flow-ci check-floorplan check-floorplan-fails \
 	regfile-report regfile-report-fails regfile-report-spef-fails clock-report clock-report-fails clock-report-spef-fails ir-check ir-check-fails signoff \
-	spare-table spare-table-fails pin-table pin-table-moved-fails pin-table-fails \
+	spare-table spare-table-fails pin-table pin-table-moved-fails pin-table-fails sram-nets sram-nets-fails \
 	clean-flow model-check cases bench-signoff early-signoff ci
 
 all: gds
@@ -97,7 +97,7 @@ route: cts
 
 # timing repair on extracted parasitics, with the changed nets routed again
 eco: route
-	$(call run_stage,5_3_eco,eco.tcl,$(BUILD)/5_2_detail_route.odb flow/eco.tcl flow/port_reference.tcl flow/pin_hold.tcl flow/route_layers.tcl flow/electrical.tcl flow/route_detail.tcl $(COMMON))
+	$(call run_stage,5_3_eco,eco.tcl,$(BUILD)/5_2_detail_route.odb flow/eco.tcl flow/port_reference.tcl flow/pin_hold.tcl flow/sram_far_drivers.tcl flow/route_layers.tcl flow/electrical.tcl flow/route_detail.tcl $(COMMON))
 
 # final database, DEF, netlist and extracted timing
 final: eco
@@ -223,6 +223,20 @@ spare-table-fails:
 	fi
 	@grep "FAIL .* has no spare cells" $(BUILD)/spare_table_case.log
 
+# No SRAM input net may be longer than 500 um of routed wire, as in release 1.0
+# (485 um there, run r15).
+sram-nets: final
+	python3 scripts/sram_pin_nets.py --limit 500 $(BUILD)/6_final.def
+
+# a buffer that drives 600 um of wire to an SRAM input must fail it
+sram-nets-fails:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/sram_pin_nets.py --limit 500 tests/cases/sram_nets/long_input.def \
+		> $(BUILD)/sram_nets_case.log 2>&1; then \
+		echo "SRAM net check passed a 600 um input net"; exit 1; \
+	fi
+	@grep "FAIL u_sram: 600.0 um to A_DIN\[0\], over 500 um" $(BUILD)/sram_nets_case.log
+
 # The pin tables of the integration notes hold the positions of release 1.0;
 # the abstract of the layout must give them unchanged.
 pin-table: views
@@ -272,7 +286,7 @@ signoff: gds views
 	for check in check-floorplan check-floorplan-fails clock-report clock-report-fails clock-report-spef-fails \
 		regfile-report regfile-report-fails regfile-report-spef-fails ir-check ir-check-fails scan-check scan-check-fails xcheck xcheck-fails \
 		views-check pin-table pin-table-moved-fails pin-table-fails long-bench long-bench-fails bench-fails \
-		kit-drc kit-drc-fails spare-table spare-table-fails decap-cap decap-cap-fails; do \
+		kit-drc kit-drc-fails spare-table spare-table-fails decap-cap decap-cap-fails sram-nets sram-nets-fails; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status

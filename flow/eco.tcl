@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/port_reference.tcl
 source flow/pin_hold.tcl
+source flow/sram_far_drivers.tcl
 read_db $build_dir/5_2_detail_route.odb
 set ::clock_tree_built 1
 
@@ -62,13 +63,17 @@ foreach corner {slow fast} {
 puts "after the repair, changed nets estimated:"
 report_corners
 
-# Only new and resized cells move: the others are locked while they are
+# SRAM input drivers past their pin edge go in front of the pin
+# (flow/sram_far_drivers.tcl).
+bring_far_sram_drivers
+
+# Only new, resized and moved cells move: the others are locked while they are
 # legalized.
 set locked {}
 set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

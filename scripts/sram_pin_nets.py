@@ -51,8 +51,17 @@ def read_def(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: sram_pin_nets.py ROUTED.def")
+    args = sys.argv[1:]
+    limit = None
+    if len(args) == 3 and args[0] == "--limit":
+        try:
+            limit = float(args[1])
+        except ValueError:
+            sys.exit(f"FAIL limit {args[1]} is not a number")
+        args = args[2:]
+    if len(args) != 1:
+        sys.exit("usage: sram_pin_nets.py [--limit UM] ROUTED.def")
+    sys.argv[1:] = args
     components, nets = read_def(sys.argv[1])
     macros = {name for name, (master, _, _) in components.items() if master.startswith("RM_IHPSG13")}
     if not macros:
@@ -79,6 +88,14 @@ def main():
             _, x, y = components[drivers[0]]
             where = f" at ({x / units:.1f}, {y / units:.1f})"
         print(f"{instance:24s} {length / units:8.1f} um  {net_name} to {pin}, driven by {' '.join(drivers)}{where}")
+    if limit is not None:
+        over = [instance for instance in sorted(macros) if longest[instance][0] / units > limit]
+        for instance in over:
+            print(f"FAIL {instance}: {longest[instance][0] / units:.1f} um to {longest[instance][2]}, over {limit:g} um")
+        if over:
+            print(f"sram nets: FAIL {len(over)} of {len(macros)} SRAMs have an input net over {limit:g} um")
+            sys.exit(1)
+        print(f"sram nets: PASS, the longest input net of each of {len(macros)} SRAMs is at most {limit:g} um")
 
 
 main()
