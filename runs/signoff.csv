@@ -5,11 +5,11 @@ skylark_iqc,core_area_um2,2.98208e+06
 skylark_iqc,die_area_um2,3.05835e+06
 skylark_iqc,excepted_endpoints,228
 skylark_iqc,exceptions,22
-skylark_iqc,hold_slack_ns,0.083647
+skylark_iqc,hold_slack_ns,0.083703
 skylark_iqc,max_delays_ns,8
 skylark_iqc,period_ns,8.138
-skylark_iqc,power_mw,23.1868
-skylark_iqc,setup_slack_ns,0.224585
+skylark_iqc,power_mw,23.1863
+skylark_iqc,setup_slack_ns,0.199537
 skylark_iqc,synth_cells,41371
 skylark_iqc,timed_endpoints,19192
-skylark_iqc,wire_length_um,2.93717e+06
+skylark_iqc,wire_length_um,2.93746e+06
