@@ -179,3 +179,8 @@ A second reading of the plan later added rows S1 to S5, the closure of the layou
      - major
      - ``make pin-table`` fails when the abstract's pin tables differ from the integration notes (failing case: notes with one pin moved). Counting the west pins from where the stack's top stood in release 1.0 at the pin stage (run r29) passed it, but changed the whole placement, which then missed the setup target and the block's IR limit. The ECO stage now moves the west pins to release 1.0's positions on the routed design (``flow/pin_hold.tcl``), and routes only their nets again; it stops if a pin does not stand where the pin stage's slots put it before the move, or where release 1.0's put it after. Closed by run r30.
      - ``make pin-table`` on runs r28 (fails, 9 rows), r29 and r30 (pass); ``runs/r27_port_reference.rst``, ``runs/r30_pin_hold.rst``
+   * - H7
+     - The longest routed SRAM input net, at most 500 um in release 1.1's targets (485 um in release 1.0), was 647.7 um on the layouts of runs r28 and r30, to ``u_stat3`` ``A_DIN[31]``: a repair buffer of the global-route stage stood beside the east stack, 190 um past the macro's pin edge, where the placement stages' driver rule, which looks only inside the macro's column, left it. No check of ``make signoff`` read the net lengths.
+     - major
+     - The ECO stage puts every SRAM input driver that stands more than 10 um past its pin edge in front of the pin, whatever its column (``flow/sram_far_drivers.tcl``), and ``make sram-nets`` fails on any SRAM input net over 500 um (failing case: a 600 um net). Run r33: 446.1 um to ``u_stat3``, the longest 476.9 um.
+     - ``make sram-nets`` on runs r30 (fails) and r33 (passes); ``runs/r33_far_drivers.rst``

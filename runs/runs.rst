@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design.
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps uncertainty, and hold is at the fast corner.
 Area is the placed standard-cell area without the macros.
 
-``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10, again in run r15, in run r26, in run r28 and last in run r30, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
+``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10, again in run r15, in run r26, in run r28, in run r30 and last in run r33, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +320,33 @@ Area is the placed standard-cell area without the macros.
      - 0 router markers, 0 DRC
      - 708,267 (sign-off)
      - ``r30_pin_hold.rst``
+   * - r31
+     - 5df1035, moved to 8ebe09e (documents only) during global routing; clean clone, empty build folder, 7 threads
+     - ``make signoff``: synthesis to GDS, views, sign-off, own checks
+     - +0.2246
+     - 0
+     - +0.0836
+     - 0
+     - 0 router markers, 0 DRC
+     - 708,267 (sign-off)
+     - ``r31_clean_checkout.rst``
+   * - r32
+     - 477872e (release 1.0), empty build folder, 4 threads
+     - synthesis to GDS; the kit's Metal2 to Metal5 rules; sign-off's DRC alone
+     - +0.235 (flow)
+     - 0
+     - +0.050 (flow)
+     - not read
+     - sign-off's DRC passes; the kit's rules with the SRAMs' layout: 1,936 M2.b
+     - not read
+     - ``r31_clean_checkout.rst``
+   * - r33
+     - 0e51bc0 (SRAM input drivers past the pin edge moved by the ECO stage), r30's stages up to detailed routing by their hashes
+     - ECO to GDS, views, sign-off with ``--record`` (SIGNOFF PASS), own checks
+     - +0.1995
+     - 0
+     - +0.0837
+     - 0
+     - 0 router markers, 0 DRC
+     - 708,267 (sign-off)
+     - ``r33_far_drivers.rst``
