@@ -66,6 +66,7 @@
       "+test=count",
       "+test=saturate",
       "+test=solve_range",
+      "+test=singular",
       "+test=registers",
       "+test=cfg_reset",
       "+test=core_reset",

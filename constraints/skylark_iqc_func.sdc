@@ -54,9 +54,12 @@ set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$cfg_outside -max [expr {0.4 * $cfg_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[8]}]
 
-# Handshake request and held request into core_clk. The held registers are
-# loaded before the request rises and stay put until it falls, so their bound is
-# one core period rather than a timed path.
+# Handshake request and held request into core_clk. The held registers load on
+# the cfg_clk edge that raises the request and stay put until it falls. The
+# compute side copies them no earlier than the second core_clk edge after the one
+# that can first see the request, once it has passed the two-stage synchronizer,
+# and the 8.0 ns bound is below two core_clk periods, so the copied value has
+# settled. The bound is a limit on the wire, not a timed path.
 set crossing_bound 8.0
 set request_sync [get_pins *u_req_sync/first_stage*/D]
 set held_request [get_cells *u_regport/held_*]
@@ -65,8 +68,10 @@ set_false_path -hold -from [get_clocks cfg_clk] -to $request_sync
 set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to [get_clocks core_clk]
 set_false_path -hold -from $held_request -to [get_clocks core_clk]
 
-# Acknowledge, interrupt and read data into cfg_clk. The read register is loaded
-# with the acknowledge and read two synchronizer stages later.
+# Acknowledge, interrupt and read data into cfg_clk. The read register loads on
+# the core_clk edge that raises the acknowledge, and the front end takes it no
+# earlier than the second cfg_clk edge after the one that can first see the
+# acknowledge; the 8.0 ns bound is below two cfg_clk periods.
 set answer_sync [get_pins {*u_ack_sync/first_stage*/D *u_irq_sync/first_stage*/D}]
 set read_register [get_cells *u_regport/read_data*]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $answer_sync

@@ -180,6 +180,42 @@ def solve_range(seed, delay, folds):
                          complex(2, -1), 0.3)
 
 
+# singular cases: every fold captures the same block, so every pair's system is singular
+# and only the rounding of the statistics leaves a determinant
+
+def round_half_away(value):
+    magnitude = math.floor(abs(value) + 0.5)
+    return int(magnitude if value >= 0 else -magnitude)
+
+
+def repeated_block(ref, fb, delay, folds):
+    return [(ref, delayed_stream(fb, delay)) for _ in range(folds)], None
+
+
+def singular_one(seed, delay, folds):
+    # a 16-sample period: 3 LSB at bin 64 and 100 LSB at its mirror, bin 960, about 30 dB
+    # apart; the loopback scales Q by 0.9
+    ref = [(round_half_away(103 * math.cos(math.pi * t / 8)), round_half_away(-97 * math.sin(math.pi * t / 8)))
+           for t in range(SIZE)]
+    fb = [(i, round_half_away(0.9 * q)) for i, q in ref]
+    return repeated_block(ref, fb, delay, folds)
+
+
+def singular_repeat(seed, delay, folds):
+    # 40 tones of 40 LSB at bins 60 to 99 and 2 LSB at their mirrors, one chirp phase a pair;
+    # the loopback has gain 0.5 with 3% and 2 degrees of IQ imbalance
+    t = np.arange(SIZE)
+    signal = np.zeros(SIZE, complex)
+    for k in range(60, 100):
+        phase = math.pi * (k - 60) ** 2 / 40
+        signal += 40 * np.exp(1j * (2 * math.pi * k * t / SIZE + phase))
+        signal += 2 * np.exp(1j * (-2 * math.pi * k * t / SIZE + phase))
+    ref = [(round_half_away(value.real), round_half_away(value.imag)) for value in signal]
+    fb = [(round_half_away(0.5 * i), round_half_away(0.515 * (q * math.cos(0.035) + i * math.sin(0.035))))
+          for i, q in ref]
+    return repeated_block(ref, fb, delay, folds)
+
+
 # continuous workload stream
 # The bench plays it over and over, both valids in one cycle out of STREAM_SPACING,
 # and aligns sample 0 with the first capture origin. The stride between fold origins
@@ -227,6 +263,9 @@ CASES = [
     ("count1", calib, 5, 17, 1, 0x3FF, 7),
     ("saturate", saturate, 6, 3, 2, 0x000, 0),
     ("solve_range", solve_range, 7, 2, 2, 0x3FF, 5),
+    ("singular_one", singular_one, 0, 0, 1, 0x3FF, 8),
+    ("singular_twice", singular_one, 0, 0, 2, 0x3FF, 8),
+    ("singular_repeat", singular_repeat, 0, 0, 4, 0x3FF, 8),
 ]
 
 
@@ -338,7 +377,7 @@ def write_dump(directory, trace, result):
         parts = ["pair={:03d}".format(pair), "u=" + field(step["u"]),
                  "Mu=" + field(step["Mu"]), "Eu=" + field(step["Eu"])]
         parts += ["{}'={}".format(name, field(value)) for name, value in zip(model.SUM_NAMES, step["scaled"])]
-        parts += ["{}={}".format(name, field(step[name])) for name in ("ab", "c2", "det", "ab6", "f")]
+        parts += ["{}={}".format(name, field(step[name])) for name in ("ab", "c2", "det", "ab6", "f", "residue", "g")]
         parts.append("ill={}".format(int(step["ill"])))
         if not step["ill"]:
             parts += ["Md=" + field(step["Md"]), "Ed=" + field(step["Ed"])]

@@ -315,7 +315,7 @@ def bin_solution(numerator, denominator, det_mantissa, det_shift):
             "Mh": h_mantissa, "Eh": h_exponent, "sh": h_shift, "w0": w0, "W": w}
 
 
-def solve_pair(sums):
+def solve_pair(sums, folds):
     a, b = sums[0], sums[1]
 
     # normalization
@@ -333,10 +333,12 @@ def solve_pair(sums):
     f = sub(ab6, det)
     power = mul(a, b, 16)
     floor = neg(power)
+    residue = mul((folds, 0), (u_mantissa, 0), exponent_shift(u_exponent, -16))
+    g = sub(residue, det)
     trace = {"u": u, "Mu": u_mantissa, "Eu": u_exponent, "su": u_shift,
              "scaled": scaled, "ab": ab, "c2": c2, "det": det, "ab6": ab6, "f": f,
-             "power": power, "floor": floor,
-             "ill": f[0] >= 0 or floor[0] >= 0}
+             "power": power, "floor": floor, "residue": residue, "g": g,
+             "ill": f[0] >= 0 or floor[0] >= 0 or g[0] >= -2}
     if trace["ill"]:
         trace["Wk"] = trace["Wm"] = (0, 0)
         return trace
@@ -378,7 +380,7 @@ def solve(stats, folds, stat_shift, stages_shifted):
     pair_traces = [None]
     ill_pairs = 0
     for pair in range(1, PAIRS):
-        trace = solve_pair(stats[pair])
+        trace = solve_pair(stats[pair], folds)
         pair_traces.append(trace)
         ill_pairs += trace["ill"]
         k, m = pair_bins(pair)

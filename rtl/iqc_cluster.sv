@@ -121,6 +121,7 @@ module iqc_cluster #(
   logic solve_running;
   logic solve_finished;
   logic cadd_negative;
+  logic cadd_above_minus_three;
   logic solve_stat_read;
   logic [8:0] solve_stat_address;
   logic solve_load;
@@ -153,6 +154,7 @@ module iqc_cluster #(
     .stat_shift(stat_shift),
     .shifted_stages(shifted_stages),
     .cadd_negative(cadd_negative),
+    .cadd_above_minus_three(cadd_above_minus_three),
     .done(solve_finished),
     .ill_pairs(ill_pairs),
     .ill_pairs_valid(ill_pairs_valid),
@@ -592,6 +594,7 @@ module iqc_cluster #(
   );
 
   assign cadd_negative = cadd_result[35];
+  assign cadd_above_minus_three = !cadd_result[35] || &cadd_result[35:19];
 
   iqc_recip #(
     .ENTRY_BITS(ENTRY_BITS)

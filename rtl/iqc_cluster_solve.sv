@@ -6,8 +6,10 @@ module iqc_cluster_solve (
   input  logic [5:0] stat_shift,
   input  logic [3:0] shifted_stages,
 
-  // sign of the cadd result in the cycle it is written
+  // sign of the cadd result in the cycle it is written, and whether its real
+  // part is -2 or more
   input  logic       cadd_negative,
+  input  logic       cadd_above_minus_three,
 
   output logic       done,
   output logic [9:0] ill_pairs,
@@ -49,9 +51,10 @@ module iqc_cluster_solve (
   localparam logic [1:0] NEG = 2'd3;
   localparam logic [3:0] SOURCE_SUM = 4'd4;
   localparam logic [3:0] SOURCE_FOLDS = 4'd12;
-  localparam logic [6:0] LAST_STEP = 7'd83;
+  localparam logic [6:0] LAST_STEP = 7'd84;
   localparam logic [6:0] Q15 = 7'd15;
   localparam logic [6:0] RECIPROCAL_OFFSET = -7'sd15;
+  localparam logic [6:0] RESIDUE_OFFSET = -7'sd16;
 
   // Register-file entries, reused as the pair proceeds. A pair needs 0 to 10
   // and entry 11 keeps the dc offset from pair 0 to the tap extraction, so the
@@ -70,10 +73,16 @@ module iqc_cluster_solve (
   localparam logic [3:0] POWER = 4'd8;
   localparam logic [3:0] AB = 4'd7;
   localparam logic [3:0] C_SQUARED = 4'd8;
-  localparam logic [3:0] AB_SIXTY_FOURTH = 4'd9;
+  localparam logic [3:0] AB_SIXTY_FOURTH = 4'd8;
   localparam logic [3:0] DET = 4'd7;
-  localparam logic [3:0] MARGIN = 4'd9;
+  localparam logic [3:0] MARGIN = 4'd8;
   localparam logic [3:0] INVERSE_DET = 4'd8;
+
+  // rounding-residue bound: the fold count, the bound 2N 2**15 / u, and the
+  // bound less the determinant
+  localparam logic [3:0] FOLDS = 4'd9;
+  localparam logic [3:0] RESIDUE = 4'd9;
+  localparam logic [3:0] RESIDUE_MARGIN = 4'd9;
 
   // cross products, in the places of normalized sums already consumed
   localparam logic [3:0] CP = 4'd10;
@@ -140,6 +149,7 @@ module iqc_cluster_solve (
   // conditioning test and ill-pair count
   logic capture_floor;
   logic capture_margin;
+  logic capture_residue;
   logic count_pair;
   logic ill;
 
@@ -153,6 +163,8 @@ module iqc_cluster_solve (
         ill <= !cadd_negative;
       end else if (capture_margin) begin
         ill <= ill || !cadd_negative;
+      end else if (capture_residue) begin
+        ill <= ill || cadd_above_minus_three;
       end
       if (start) begin
         ill_pairs <= 10'd0;
@@ -174,16 +186,18 @@ module iqc_cluster_solve (
   assign bin_m = pair_zero ? 10'd512 : 10'd0 - bin_k;
   assign lo_offset = 7'd25 - {1'b0, stat_shift} - {3'b000, shifted_stages};
 
-  // sign tests when the cadd results of floor and f are written
+  // sign tests when the cadd results of floor, f and g are written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_floor <= 1'b0;
       capture_margin <= 1'b0;
+      capture_residue <= 1'b0;
       count_pair <= 1'b0;
     end else begin
       capture_floor <= running && step == 7'd18;
-      capture_margin <= running && step == 7'd34;
-      count_pair <= running && step == 7'd36 && !pair_zero;
+      capture_margin <= running && step == 7'd35;
+      capture_residue <= running && step == 7'd37;
+      count_pair <= running && step == 7'd38 && !pair_zero;
     end
   end
 
@@ -256,6 +270,13 @@ module iqc_cluster_solve (
           load_destination = DC;
         end
 
+        // fold count for the residue bound
+        7'd12: begin
+          load = 1'b1;
+          load_source = SOURCE_FOLDS;
+          load_destination = FOLDS;
+        end
+
         // normalization
         7'd16, 7'd17, 7'd18, 7'd19, 7'd20, 7'd21, 7'd22: begin
           cmac_issue = 1'b1;
@@ -273,21 +294,31 @@ module iqc_cluster_solve (
           recip_destination = DC;
         end
 
-        // conditioning
+        // residue bound, while INVERSE_AB still holds {Mu, Eu}
         7'd23: begin
+          cmac_issue = 1'b1;
+          cmac_exponent = 1'b1;
+          cmac_shift = RESIDUE_OFFSET;
+          cmac_a = FOLDS;
+          cmac_b = INVERSE_AB;
+          cmac_destination = RESIDUE;
+        end
+
+        // conditioning
+        7'd24: begin
           cmac_issue = 1'b1;
           cmac_a = A;
           cmac_b = B;
           cmac_destination = AB;
         end
-        7'd24: begin
+        7'd25: begin
           cmac_issue = 1'b1;
           cmac_mode = MAG2;
           cmac_a = C;
           cmac_b = C;
           cmac_destination = C_SQUARED;
         end
-        7'd25: begin
+        7'd26: begin
           cmac_issue = 1'b1;
           cmac_shift = 7'd21;
           cmac_a = A;
@@ -296,32 +327,32 @@ module iqc_cluster_solve (
         end
 
         // cross products of both bins
-        7'd26: begin
+        7'd27: begin
           cmac_issue = 1'b1;
           cmac_a = C;
           cmac_b = P;
           cmac_destination = CP;
         end
-        7'd27: begin
+        7'd28: begin
           cmac_issue = 1'b1;
           cmac_a = A;
           cmac_b = Q;
           cmac_destination = AQ;
         end
-        7'd28: begin
+        7'd29: begin
           cmac_issue = 1'b1;
           cmac_a = B;
           cmac_b = P;
           cmac_destination = BP;
         end
-        7'd29: begin
+        7'd30: begin
           cmac_issue = 1'b1;
           cmac_mode = MULC;
           cmac_a = Q;
           cmac_b = C;
           cmac_destination = QC;
         end
-        7'd30: begin
+        7'd31: begin
           cmac_issue = 1'b1;
           cmac_a = C;
           cmac_b = S;
@@ -332,13 +363,13 @@ module iqc_cluster_solve (
           cadd_b = C_SQUARED;
           cadd_destination = DET;
         end
-        7'd31: begin
+        7'd32: begin
           cmac_issue = 1'b1;
           cmac_a = B;
           cmac_b = T;
           cmac_destination = BT;
         end
-        7'd32: begin
+        7'd33: begin
           cmac_issue = 1'b1;
           cmac_a = A;
           cmac_b = S;
@@ -352,7 +383,7 @@ module iqc_cluster_solve (
           recip_entry = DET;
           recip_destination = INVERSE_DET;
         end
-        7'd33: begin
+        7'd34: begin
           cmac_issue = 1'b1;
           cmac_mode = MULC;
           cmac_a = T;
@@ -364,16 +395,23 @@ module iqc_cluster_solve (
           cadd_b = AQ;
           cadd_destination = NUMERATOR_K;
         end
+        7'd35: begin
+          cadd_issue = 1'b1;
+          cadd_operation = SUB;
+          cadd_a = RESIDUE;
+          cadd_b = DET;
+          cadd_destination = RESIDUE_MARGIN;
+        end
 
         // numerators and denominators
-        7'd35: begin
+        7'd36: begin
           cadd_issue = 1'b1;
           cadd_operation = SUB;
           cadd_a = BP;
           cadd_b = QC;
           cadd_destination = DENOMINATOR_K;
         end
-        7'd37: begin
+        7'd38: begin
           cadd_issue = 1'b1;
           cadd_operation = SUB;
           cadd_a = CS;
@@ -383,7 +421,7 @@ module iqc_cluster_solve (
 
         // Dm, then the lo estimate of pair 0. Its load is placed where no cmac
         // result needs the write port.
-        7'd39: begin
+        7'd40: begin
           cadd_issue = 1'b1;
           cadd_operation = SUB;
           cadd_a = AS;
@@ -393,7 +431,7 @@ module iqc_cluster_solve (
           load_source = SOURCE_SUM + 4'd3;
           load_destination = LO;
         end
-        7'd40: begin
+        7'd41: begin
           cmac_issue = pair_zero;
           cmac_exponent = 1'b1;
           cmac_shift = lo_offset;
@@ -403,7 +441,7 @@ module iqc_cluster_solve (
         end
 
         // gains and image coefficients
-        7'd42: begin
+        7'd43: begin
           cmac_issue = 1'b1;
           cmac_exponent = 1'b1;
           cmac_shift = RECIPROCAL_OFFSET;
@@ -411,7 +449,7 @@ module iqc_cluster_solve (
           cmac_b = INVERSE_DET;
           cmac_destination = H_K;
         end
-        7'd43: begin
+        7'd44: begin
           cmac_issue = 1'b1;
           cmac_exponent = 1'b1;
           cmac_shift = RECIPROCAL_OFFSET;
@@ -419,7 +457,7 @@ module iqc_cluster_solve (
           cmac_b = INVERSE_DET;
           cmac_destination = G_K;
         end
-        7'd44: begin
+        7'd45: begin
           cmac_issue = 1'b1;
           cmac_exponent = 1'b1;
           cmac_shift = RECIPROCAL_OFFSET;
@@ -427,7 +465,7 @@ module iqc_cluster_solve (
           cmac_b = INVERSE_DET;
           cmac_destination = H_M;
         end
-        7'd45: begin
+        7'd46: begin
           cmac_issue = 1'b1;
           cmac_exponent = 1'b1;
           cmac_shift = RECIPROCAL_OFFSET;
@@ -435,7 +473,7 @@ module iqc_cluster_solve (
           cmac_b = INVERSE_DET;
           cmac_destination = G_M;
         end
-        7'd46: begin
+        7'd47: begin
           cadd_issue = pair_zero;
           cadd_operation = NEG;
           cadd_a = DC;
@@ -443,40 +481,40 @@ module iqc_cluster_solve (
         end
 
         // correction bins
-        7'd48: begin
+        7'd49: begin
           cmac_issue = 1'b1;
           cmac_mode = MAG2;
           cmac_a = H_K;
           cmac_b = H_K;
           cmac_destination = H_SQUARED_K;
         end
-        7'd49: begin
+        7'd50: begin
           cmac_issue = 1'b1;
           cmac_mode = MULC;
           cmac_a = G_K;
           cmac_b = H_K;
           cmac_destination = GH_K;
         end
-        7'd50: begin
+        7'd51: begin
           cmac_issue = 1'b1;
           cmac_mode = MAG2;
           cmac_a = H_M;
           cmac_b = H_M;
           cmac_destination = H_SQUARED_M;
         end
-        7'd51: begin
+        7'd52: begin
           cmac_issue = 1'b1;
           cmac_mode = MULC;
           cmac_a = G_M;
           cmac_b = H_M;
           cmac_destination = GH_M;
         end
-        7'd54: begin
+        7'd55: begin
           recip_issue = 1'b1;
           recip_entry = H_SQUARED_K;
           recip_destination = INVERSE_H_K;
         end
-        7'd64: begin
+        7'd65: begin
           cmac_issue = 1'b1;
           cmac_exponent = 1'b1;
           cmac_shift = RECIPROCAL_OFFSET;
@@ -487,7 +525,7 @@ module iqc_cluster_solve (
           recip_entry = H_SQUARED_M;
           recip_destination = INVERSE_H_M;
         end
-        7'd74: begin
+        7'd75: begin
           cmac_issue = 1'b1;
           cmac_exponent = 1'b1;
           cmac_shift = RECIPROCAL_OFFSET;
@@ -497,11 +535,11 @@ module iqc_cluster_solve (
         end
 
         // stores at natural positions
-        7'd70: begin
+        7'd71: begin
           store = 1'b1;
           cadd_b = W_K;
         end
-        7'd80: begin
+        7'd81: begin
           store = 1'b1;
           cadd_b = W_M;
           store_select = ^bin_m;

@@ -51,7 +51,7 @@ reason = "handshake request into core_clk, acknowledge and interrupt into cfg_cl
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.held_write", "u_regport.held_address", "u_regport.held_write_data", "u_regport.read_data"]
-reason = "held request loads before xreq rises and is used only when the synchronized request is seen; read data loads before xack rises and is taken when the synchronized acknowledge is seen"
+reason = "the held request loads on the cfg_clk edge that raises xreq, and read_data on the core_clk edge that raises xack; each is sampled no earlier than two receiving-clock edges after the edge that can first see its level, through the two-stage synchronizer, and the 8.0 ns bound of the constraints is below two periods of the receiving clock"
 
 [[allow]]
 what = "unread_input"
