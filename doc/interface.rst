@@ -34,7 +34,7 @@ Ports
      - 1
      -
      - south
-     - register port clock, 50 MHz
+     - register port clock, 50 MHz at most
    * - ``cfg_rst_n``
      - in
      - 1
@@ -200,7 +200,7 @@ An access is a four-phase handshake on ``cfg_clk``:
 3. The master lowers ``reg_req``. It may change the address and data from then on.
 4. ``skylark_iqc`` lowers ``reg_ack`` in the next cycle. The master raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 
-An access takes about 5 ``cfg_clk`` cycles from request to acknowledge.
+At the rated clocks, ``reg_ack`` rises at the fourth ``cfg_clk`` edge after the one that first samples ``reg_req`` high, or one edge later when a synchronizer resolves late.
 ``reg_addr`` is a word address.
 An address with no register reads as zero and ignores writes.
 
@@ -251,7 +251,7 @@ Register map
      - [16:8] FOLDS
      - RO
      - 0
-     - folds completed in the current or last run; cleared when a run starts
+     - folds completed in the current or last run; cleared when a run starts; a fold counts from the 13,393rd ``core_clk`` cycle after the cycle of the sample that completed its capture
    * - 0x02
      - DELAY
      - [6:0]
@@ -281,7 +281,7 @@ Register map
      - [9:0]
      - RO
      - 0
-     - ill-conditioned pairs found by the last solve, out of 511
+     - ill-conditioned pairs found by the last solve, out of 511; keeps the previous count until this run's solve ends, then changes once, before DONE is set
    * - 0x10 to 0x20
      - TAP0 to TAP16
      - [31:16] I, [15:0] Q
@@ -307,8 +307,8 @@ Outcomes where requests meet
      - a new run starts; DONE stays set until cleared
    * - read of TAP0 to TAP16 while a run loads the tap registers
      - each word is either the old or the new value, never a mix; all are new once DONE is set
-   * - write of 1 to DONE in the cycle that a run sets it
-     - the order is free; DONE may stay set or be cleared
+   * - write of 1 to DONE performed in the cycle before the one in which DONE first reads 1
+     - DONE stays set; a write of 1 performed in the cycle in which DONE first reads 1 clears it
    * - two register-file writes to one entry in one cycle
      - never scheduled; CMAC wins over CADD and CADD over RECIP
    * - access during a compute reset
@@ -319,6 +319,8 @@ Outcomes where requests meet
      - the access completes; a write may be lost to the reset and a read returns the old value or the reset value
    * - control reset during an access
      - ``reg_ack`` and ``reg_irq`` fall; a write that the compute side had already seen can still take effect
+   * - request held high through a control reset
+     - taken again as a new access, so a write cut by the reset may be performed twice
    * - request in the first cycle after a control reset
      - accepted four cycles later, once any access cut by the reset has finished, and completes correctly
    * - request in the first cycle after a compute reset

@@ -386,7 +386,7 @@ Register port crossing
 The front end turns a four-phase access on the register port into a request level ``xreq`` towards ``core_clk``.
 The compute side answers with an acknowledge level ``xack``.
 The address, write flag and write data are held in ``cfg_clk`` registers without reset that load only when a request is accepted, and the read data is held in a ``core_clk`` register without reset that loads only when a read is performed.
-Both synchronizers of the handshake have no reset, and neither has ``xack``.
+Both synchronizers of the handshake have two stages and no reset, and neither has ``xack``.
 
 - The front end accepts a request when ``reg_req`` is high, it is idle and its synchronized ``xack`` is low.
   It then raises ``xreq``.
