@@ -62,8 +62,8 @@ A second reading of the plan later added rows S1 to S5, the closure of the layou
    * - S1
      - With N = 1 every pair's determinant is zero up to rounding, and a residue such as -82 is normalized into arbitrary taps that are sent as valid.
      - serious
-     - The solve tests the normalized determinant against 1/64 of ``A'B'`` and gives an ill-conditioned pair zero correction bins, and ILL_PAIRS reports how many pairs fell below the threshold.
-     - bench run ``count`` (N = 1 gives ILL_PAIRS = 511 and zero taps); case ``solve_range``
+     - The solve tests the normalized determinant against 1/64 of ``A'B'`` and against the bound of the statistics' rounding residue (row H8), gives an ill-conditioned pair zero correction bins, and ILL_PAIRS reports how many pairs failed a test.
+     - bench runs ``count`` (N = 1 gives ILL_PAIRS = 511 and zero taps) and ``singular``; case ``solve_range``
    * - S2
      - The DC offset scales with N and with the number of shifted FFT stages, and neither value reaches the arithmetic.
      - serious
@@ -184,3 +184,8 @@ A second reading of the plan later added rows S1 to S5, the closure of the layou
      - major
      - The ECO stage puts every SRAM input driver that stands more than 10 um past its pin edge in front of the pin, whatever its column (``flow/sram_far_drivers.tcl``), and ``make sram-nets`` fails on any SRAM input net over 500 um (failing case: a 600 um net). Run r33: 446.1 um to ``u_stat3``, the longest 476.9 um.
      - ``make sram-nets`` on runs r30 (fails) and r33 (passes); ``runs/r33_far_drivers.rst``
+   * - H8
+     - With N = 1, or with one block captured in every fold, the rounding of the statistics left a normalized determinant of 1 to 9 in pairs whose bins lie 26 to 30 dB apart. That is above 1/64 of ``A'B'``, which rounds to 0 once ``A'B'`` is below ``2**20``, and the raw sums passed the test on ``AB``, so those pairs were solved from rounding residue. A 16-sample period with 3 and 100 LSB at bins 64 and 960 and N = 1 gave ILL_PAIRS 510 and 16 taps of magnitude 32, and 40 tone pairs 26 dB apart repeated over N = 4 gave ILL_PAIRS 483 and taps of up to 761 LSB. The residue grows with N and with ``2**15 / (A + B)``, not with ``A'B'``.
+     - serious
+     - A third test makes the pair ill-conditioned when its determinant is no larger than ``r + 2``, with ``r = 2N 2**15 / (A + B)`` from the fold count and ``RECIP(A + B)``, which lies above the residue of any singular pair (the specification, Conditioning). It adds a load, a CMAC issue and a CADD issue to each pair, and the solve takes 85 cycles a pair. Bins 40 dB or more apart within a pair are now ill-conditioned in every run, since their determinant cannot be told from the residue.
+     - bench run ``singular`` (cases ``singular_one``, ``singular_twice`` and ``singular_repeat``, which fail on the previous RTL); model self-check ``conditioning`` (one block repeated over 1 to 16 folds with bins up to 50 dB apart, independent blocks at two levels 40 dB apart) and its failing case; layout run r35

@@ -237,7 +237,7 @@ Pair normalization
 ~~~~~~~~~~~~~~~~~~
 
 Every sum of pair ``p`` (1 to 511) is first scaled so that ``A + B`` becomes ``2**15``.
-This keeps each pair's precision whatever its power, so bins 40 dB apart are solved alike.
+This keeps each pair's precision whatever its power.
 
 .. code-block:: text
 
@@ -257,12 +257,20 @@ Conditioning
    f       = SUB(ab6, det)
    power   = MUL_16(A, B)
    floor   = NEG(power)
+   r       = MUL_sr({N, 0}, {Mu, 0})    sr = clamp(Eu - 16, 0, 63)
+   g       = SUB(r, det)
 
-The pair is ill-conditioned when ``f.re`` or ``floor.re`` is zero or positive.
-The first test finds a normalized determinant no larger than 1/64 of ``A'B'``, which covers a repeated identical reference block and, together with the second, every pair of a run with N = 1, where ``AB - |C|^2`` is zero up to rounding.
-The second test finds pairs whose raw sums have ``AB`` of ``2**15`` or less.
-In such a pair the rounding of the products alone can leave a determinant above the first threshold, so its bins would be solved from rounding residue.
-Only the real parts of ``det``, ``f`` and ``floor`` are used.
+The pair is ill-conditioned when ``f.re`` or ``floor.re`` is zero or positive, or when ``g.re`` is -2 or more.
+Only the real parts of ``det``, ``f``, ``floor`` and ``g`` are used.
+The first test finds a normalized determinant no larger than 1/64 of ``A'B'``, a pair whose reference bins were nearly proportional from fold to fold.
+The second finds pairs whose raw sums have ``AB`` of ``2**15`` or less, too coarse to solve.
+The third finds pairs whose determinant the rounding alone can explain.
+When every fold captures the same block, and always with N = 1, ``AB - |C|^2`` is zero but for the rounding of each product to an integer at the statistics shift, which leaves at most about ``1.21 N (A + B)`` in it.
+Normalization scales that to ``1.21 N 2**15 / (A + B)``, and the rounding of the normalized sums, of ``ab`` and of ``c2`` adds less than 2 where the first test does not already apply.
+``r`` is ``2N 2**15 / (A + B)`` rounded, so ``r + 2`` lies above both, and every pair of such a run is ill-conditioned whatever the ratio of its two bins.
+A pair whose blocks are independent keeps a determinant near ``ab (1 - 1/N)``, and it is solved when that stands above ``r + 2``.
+With the statistics shift set so that the largest sums come near ``2**17``, this holds for most pairs whose bins are up to 30 dB apart.
+A pair whose weaker bin lies 40 dB or more below its mirror has ``A'`` of about 3 and ``det`` of at most 3, which the residue can reach, so with ``A + B`` below ``2**17`` it is ill-conditioned in every run.
 An ill-conditioned pair gets ``W[k] = W[m] = 0`` and is counted in the ill-pair count, which the status registers report.
 Otherwise the determinant's reciprocal is formed:
 
@@ -551,6 +559,7 @@ It built a binary tree under each of the 54 clock gates, took the gates as sinks
 RTL freeze
 ----------
 
-The RTL is frozen at the register-port copy stage of design review item D2 (commit f05f389, the RTL of runs r04 to r10), with the die given under Floorplan.
+The RTL was frozen at the register-port copy stage of design review item D2 (commit f05f389, the RTL of runs r04 to r33), with the die given under Floorplan.
 The full sign-off runs r09 and r10 in both modes found no miss whose fix needs an RTL change.
+It has changed once since, at commit 4752dec, which adds the solve's residue test (design review item H8).
 A later change to ``rtl/`` needs a reason from a report, a review item or a failing test, and the design review records it with that reason.

@@ -132,6 +132,78 @@ def check_solve():
     return failures
 
 
+def conditioning_blocks(rng, folds, level, ratios, identical):
+    # Gaussian bins, the mirror of pair p lowered by ratios[p % len(ratios)] dB; with
+    # identical set, every fold takes the first block
+    blocks = []
+    for fold in range(folds):
+        if identical and blocks:
+            blocks.append(blocks[0])
+            continue
+        x = np.zeros(SIZE, complex)
+        for pair in range(1, model.PAIRS):
+            x[pair] = complex(rng.gauss(0, level), rng.gauss(0, level))
+            x[SIZE - pair] = complex(rng.gauss(0, level), rng.gauss(0, level)) * 10 ** (-ratios[pair % len(ratios)] / 20)
+        blocks.append(x)
+    return blocks
+
+
+def conditioning_traces(blocks, shift):
+    stats = [None] * model.PAIRS
+    for fold, x in enumerate(blocks):
+        y = 0.7 * x + 0.03 * np.conj(np.roll(x[::-1], 1))
+        ref_bins = [(int(round(v.real)), int(round(v.imag))) for v in x]
+        fb_bins = [(int(round(v.real)), int(round(v.imag))) for v in y]
+        model.accumulate(stats, ref_bins, fb_bins, shift, fold == 0)
+    return model.solve(stats, len(blocks), shift, 10)[3][1:]
+
+
+def check_conditioning():
+    rng = random.Random(4)
+    failures = []
+
+    # one block repeated over every fold: each pair's system is singular, so every pair
+    # must be ill-conditioned whatever its level, the ratio of its bins and the shift
+    ratios = [0, 6, 12, 20, 26, 30, 33, 36, 40, 45, 50]
+    for folds in (1, 2, 4, 16):
+        for level, shift in ((4000, 11), (4000, 14), (300, 4)):
+            traces = conditioning_traces(conditioning_blocks(rng, folds, level, ratios, True), shift)
+            solved = [pair + 1 for pair, trace in enumerate(traces) if not trace["ill"]]
+            if solved:
+                failures.append("repeated block, N = {}, level {}, shift {}: {} pairs solved, first {}".format(
+                    folds, level, shift, len(solved), solved[:4]))
+
+    # the bench's singular cases
+    for name, builder, seed, delay, folds, fft_shift, stat_shift in gen_cases.CASES:
+        if name.startswith("singular"):
+            streams, _ = builder(seed, delay, folds)
+            result = model.run((delay, folds - 1, fft_shift, stat_shift), streams)
+            if result["ill_pairs"] != 511 or any(tap != (0, 0) for tap in result["taps"][:16]):
+                failures.append("case {}: {} ill pairs, taps {}".format(name, result["ill_pairs"], result["taps"][:4]))
+
+    # Independent blocks: the residue test alone makes no pair ill whose sums A and B lie
+    # within 20 dB of each other, at two levels 40 dB apart with the statistics shift
+    # moved by 13. Pairs that the other two tests make ill are left to them.
+    ratios = [0, 10, 20]
+    for folds in (4, 16):
+        blocks = conditioning_blocks(rng, folds, 4000, ratios, False)
+        for scale, shift in ((1.0, 13), (0.01, 0)):
+            traces = conditioning_traces([x * scale for x in blocks], shift)
+            counted = 0
+            for pair, trace in enumerate(traces):
+                a, b = trace["scaled"][0][0], trace["scaled"][1][0]
+                if min(a, b) * 100 < max(a, b) or trace["f"][0] >= 0 or trace["floor"][0] >= 0:
+                    continue
+                counted += 1
+                if trace["ill"]:
+                    failures.append("independent blocks, N = {}, scale {}, shift {}: pair {} ill by the residue test".format(
+                        folds, scale, shift, pair + 1))
+            if counted < 400:
+                failures.append("independent blocks, N = {}, scale {}: only {} pairs within 20 dB".format(
+                    folds, scale, counted))
+    return failures
+
+
 def offset_streams(rng, folds, offset):
     streams = []
     for fold in range(folds):
@@ -215,6 +287,7 @@ CHECKS = [
     ("recip", check_recip),
     ("twiddle_ties", check_twiddle_ties),
     ("solve", check_solve),
+    ("conditioning", check_conditioning),
     ("dc", check_dc),
     ("cases", check_cases),
 ]
@@ -254,6 +327,12 @@ def break_mulc():
     model.mulc = model.mul
 
 
+def break_residue():
+    # the solve without the residue bound, as if N were 0
+    exact = model.solve_pair
+    model.solve_pair = lambda sums, folds: exact(sums, 0)
+
+
 def break_dc():
     def lo_shift(exponent, stat_shift, stages_shifted):
         return model.clamp(exponent + 25 - stat_shift - 10, 0, 63)
@@ -266,6 +345,7 @@ FAULTS = {
     "ties": (break_ties, {"twiddle_ties"}),
     "mulc": (break_mulc, {"solve"}),
     "dc": (break_dc, {"dc"}),
+    "residue": (break_residue, {"conditioning"}),
     "cases": (break_cases, {"cases"}),
 }
 

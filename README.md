@@ -115,7 +115,8 @@ Not checked in sign-off: the inside of the SRAMs, which its DRC and LVS take as 
 
 ## RTL freeze
 
-The RTL is frozen at commit f05f389, the RTL of runs r04 to r16.
+The RTL was frozen at commit f05f389, the RTL of runs r04 to r33.
+It has changed once since, at commit 4752dec, which adds the solve's residue test (design review H8); run r35 is its first layout.
 The die is 2069.28 x 1477.98 um (3.058 mm2), which gives 52% utilization by the plan's definition, and it is fixed from now on.
 A later change to `rtl/` needs a reason from a report, a review item or a failing test.
 
