@@ -11,7 +11,7 @@ Views
 
 ``make views`` writes the views from the routed database into the ``views`` folder of the build.
 The LEF abstract and the two Liberty models are also kept under ``views/`` in the repository.
-The views of release 1.0 (commit 477872e) were written from the routed database of run r15, the layout that signed off, and a clean checkout of the release rebuilt them (runs r17 and r24). The views now committed are those of run r33, the layout meant for release 1.1 with the parted SRAMs, decaps and spares, which signs off in both modes; release 1.1 is made once a clean checkout has rebuilt it. Its pins stand at release 1.0's positions, given in the tables below.
+The views of release 1.0 (commit 477872e) were written from the routed database of run r15, the layout that signed off, and a clean checkout of the release rebuilt them (runs r17 and r24). The views now committed are those of run r35, the layout meant for release 1.1 with the parted SRAMs, decaps and spares and the solve's residue test, which signs off in both modes. Release 1.1 is made once a clean checkout has rebuilt it. Its pins stand at release 1.0's positions, given in the tables below.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ Pins
 
 Signal pins are on the west and south edges only.
 The tables below are generated from the LEF abstract of run r15 by ``scripts/pin_table.py`` (``python3 scripts/pin_table.py views/skylark_iqc.lef``), which stops with an error on an abstract that it cannot read.
-The abstract of run r33 gives the same tables (``make pin-table``, which fails on any line of them that differs from the built abstract): release 1.1 keeps every pin of release 1.0.
+The abstract of run r35 gives the same tables (``make pin-table``, which fails on any line of them that differs from the built abstract): release 1.1 keeps every pin of release 1.0.
 Parting the facing SRAMs raised the west stack's top by 3.78 um, and the flow's ECO stage moves the west pins back to release 1.0's positions (``flow/pin_hold.tcl``).
 Positions are in the macro's coordinates in R0, with the origin at the south-west corner.
 The function, width and clock of each port are in the Skylark-IQC interface document (Ports).
@@ -270,7 +270,7 @@ The streams and the correction output are timed on ``core_clk``, and the front e
 
 Insertion delay is the arrival at the clock pins of the registers and SRAMs, measured from a clock pin driven by a ``sg13g2_buf_2`` as in the constraints.
 Slow figures are late arrivals and fast figures early arrivals, both with the 5% OCV of the constraints.
-The figures below come from the clock report (``make clock-report``) on the routed layout of run r33, with each corner's extracted parasitics; release 1.0's (run r15) are given beside them.
+The figures below come from the clock report (``make clock-report``) on the routed layout of run r35, with each corner's extracted parasitics; release 1.0's (run r15) are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -282,22 +282,22 @@ The figures below come from the clock report (``make clock-report``) on the rout
      - skew (ns)
      - release 1.0: insertion, skew (ns)
    * - ``core_clk``, slow
-     - 4,030
-     - 1.787 to 2.376
-     - 2.111
-     - 0.589
+     - 4,031
+     - 1.869 to 2.251
+     - 2.055
+     - 0.382
      - 1.794 to 2.201, 0.406
    * - ``core_clk``, fast
-     - 4,030
-     - 0.698 to 0.954
-     - 0.817
-     - 0.256
+     - 4,031
+     - 0.714 to 0.890
+     - 0.798
+     - 0.176
      - 0.702 to 0.889, 0.187
    * - ``cfg_clk``, slow
      - 64
-     - 0.810 to 0.863
-     - 0.852
-     - 0.053
+     - 0.830 to 0.879
+     - 0.870
+     - 0.048
      - 0.861 to 0.907, 0.045
    * - ``cfg_clk``, fast
      - 64
@@ -373,15 +373,15 @@ The table gives the maximum delays of mode ``func`` and the arcs that the Libert
      - held low
      - none
 
-Sign-off met every budget at the slow, typical and fast corners in both modes (run r33, slack check with every timing item passing; release 1.0: run r15).
+Sign-off met every budget at the slow, typical and fast corners in both modes (run r35, slack check with every timing item passing; release 1.0: run r15).
 
-The Liberty models were written by ``write_timing_model`` from the routed database of run r33 and its extraction at each corner, in mode ``func`` only, one corner per session.
+The Liberty models were written by ``write_timing_model`` from the routed database of run r35 and its extraction at each corner, in mode ``func`` only, one corner per session.
 Their setup and hold values include the 5% OCV of the constraints, while the delay arcs are nominal.
 The chip's derates apply to the delay arcs alone.
 The comment attribute of each model gives the mean register arrival that the budgets count from at that corner.
 VDD and VSS are power pins at the corner's voltage.
 Mode ``shift`` is not modelled.
-Its timing was signed off on the block with the shift constraints, which give every port 40% of the 40 ns period (run r33, worst setup slack +6.857 ns at the slow corner and worst hold slack +0.084 ns at the fast corner).
+Its timing was signed off on the block with the shift constraints, which give every port 40% of the 40 ns period (run r35, worst setup slack +7.000 ns at the slow corner and worst hold slack +0.113 ns at the fast corner).
 A chip that times shift itself reads the netlist, the SPEF and ``skylark_iqc_shift.sdc``.
 
 Power
@@ -400,7 +400,7 @@ A coarser mesh moves more of the drop into the block.
 
 The specification's static IR-drop limit of 3% per rail is shared between the levels.
 The block holds 1.5% from the feed points to its cells, and the chip's mesh may drop the other 1.5% (18 mV of 1.2 V) from the supply to the feed points.
-The workload draws 23.19 mW at 122.88 MHz at the typical corner (run r33), about 19.3 mA per instance.
+The workload draws 23.17 mW at 122.88 MHz at the typical corner (run r35), about 19.3 mA per instance.
 
 .. list-table::
    :header-rows: 1
@@ -410,20 +410,20 @@ The workload draws 23.19 mW at 122.88 MHz at the typical corner (run r33), about
      - VSS
      - run
    * - fed over all TopMetal1 pins with ideal supplies (sign-off)
-     - 0.179% (2.14 mV)
-     - 0.145% (1.74 mV)
-     - r33
+     - 0.278% (3.33 mV)
+     - 0.116% (1.39 mV)
+     - r35
    * - fed only at the crossings of the 150 um mesh (the block's IR check, limit 1.5%)
-     - 1.12% (13.40 mV)
-     - 0.69% (8.27 mV)
-     - r33
+     - 2.30% (27.60 mV), over the limit
+     - 0.64% (7.68 mV)
+     - r35
    * - the same mesh, release 1.0
      - 0.44% (5.25 mV)
      - 0.46% (5.50 mV)
      - r15
 
 Both drops and the power are estimates at the typical corner alone.
-The worst VDD node from the mesh (r33, as in r28 and r30) lies on a Metal1 rail that ends at the core-side halo of ``u_stat2`` 52.8 um beyond its last via stack to the straps, under a clock buffer.
+The worst VDD node from the mesh lies on a Metal1 rail that ends at the core-side halo of ``u_stat2``, beyond its last via stack to the straps, under the clock buffer ``clkbuf_core_clk_2_982`` at (1264.56, 611.85) um (run r35). Run r33 read 1.12% on the same rail. The chip's mesh alone does not hold the block to 1.5% on this layout, and the block's share is open until the rail is strapped or the buffer moved.
 
 Keep-out
 --------
@@ -447,7 +447,7 @@ The keep-out is the north-east quarter of the die's width by a third of its heig
 In MY the keep-out spans x = 0 to 517.32 um of the placed instance.
 It is reserved for the chain's DAC and PA trim fuse bank.
 The macro has no rows, cells, routing, grid or obstruction there on any layer.
-The floorplan check of run r33 found no row, cell or grid shape in it, and the keep-out check of the views (``make check-views-keepout``) finds no pin or obstruction in it in the abstract of run r33.
+The floorplan check of run r35 found no row, cell or grid shape in it, and the keep-out check of the views (``make check-views-keepout``) finds no pin or obstruction in it in the abstract of run r35.
 The nearest shapes are the TopMetal1 straps, which end at y = 983.68 um, and the Metal1 obstruction, which ends at y = 983.02 um.
 The chip's fill must stay out of the keep-out.
 
@@ -507,15 +507,15 @@ This is 0.1092 to 0.2132 um2 on data, control, reset and test pins and 1.4508 um
 Each output pin carries an ``ANTENNADIFFAREA`` of 0.7086 um2, the diffusion of its driver.
 ``reg_wdata[31:10]`` reach no cell and carry no antenna area.
 The abstract has no partial metal or cut areas, so the chip's antenna check counts only the metal that the chip adds to each net.
-The wires inside the macro were checked with the block, and the flow's antenna check found 0 violations (run r33).
+The wires inside the macro were checked with the block, and the flow's antenna check found 0 violations (run r35).
 A stricter copy of the kit's antenna deck, which gives no credit for a diode that only a higher metal joins, read two gates just over the ratio of 200: the input of ``fanout8659`` at 200.4 and a gate inside ``u_stat0``'s SRAM at 201.9 (run r24, the same layout).
 
 Scan
 ----
 
-All flip-flops except the first stages of the synchronizers are scan flip-flops on nine chains, 4,081 flops in all.
+All flip-flops except the first stages of the synchronizers are scan flip-flops on nine chains, 4,082 flops in all.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` without inversion, and no chain mixes clocks.
-The lengths below come from the scan check (``make scan-check``), which traced the chains in the routed database of run r15 and shifted a pattern through each of them in simulation of its netlist.
+The lengths below come from the scan check (``make scan-check``), which traced the chains in the routed database of run r35 and shifted a pattern through each of them in simulation of its netlist.
 
 .. list-table::
    :header-rows: 1
@@ -523,10 +523,10 @@ The lengths below come from the scan check (``make scan-check``), which traced t
    * - chains
      - clock
      - flops per chain
-   * - 0, 2, 4, 6
+   * - 0, 2, 5
      - ``core_clk``
      - 502
-   * - 1, 3, 5, 7
+   * - 1, 3, 4, 6, 7
      - ``core_clk``
      - 503
    * - 8
@@ -539,7 +539,7 @@ Loading the longest chain takes 503 cycles, 20.12 us at 25 MHz.
 Capture, with ``scan_en`` low and ``test_mode`` high, has no constraints of its own, and its data paths are those of mode ``func``.
 The RTL ties ``scan_out`` low because the chains are stitched into the netlist after synthesis.
 A simulation of the chip on the RTL therefore sees no chain.
-Sign-off's equivalence check compares the netlist with the RTL with ``scan_en`` low and leaves ``scan_out`` out (run r33).
+Sign-off's equivalence check compares the netlist with the RTL with ``scan_en`` low and leaves ``scan_out`` out (run r35).
 
 SRAM spacing and the kit's full deck
 -----------------------------------
@@ -557,7 +557,7 @@ Decap cells
 
 The fill outside the SRAM channels is the kit's decap cells wherever one fits, with plain fill cells in the rest, placed before detailed routing.
 The kit gives no capacitance for them. A simulation of the kit's netlists with its device models (``make decap-cap``, typical corner, 1.2 V, 27 C, no layout parasitics) gives 17.92 fF for ``sg13g2_decap_4`` and 35.46 fF for ``sg13g2_decap_8``.
-The layout of run r33 holds 64,646 ``sg13g2_decap_8`` and 9,449 ``sg13g2_decap_4``, 889,633 um2 in all, which give 2,462 pF between VDD and VSS by those figures and leak 54.9 uW at the typical corner (``scripts/physical_cells.py``).
+The layout of run r35 holds 64,759 ``sg13g2_decap_8`` and 9,400 ``sg13g2_decap_4``, 890,713 um2 in all, which give 2,465 pF between VDD and VSS by those figures and leak 55.0 uW at the typical corner (``scripts/physical_cells.py``).
 
 Changes after tape-out
 ----------------------
@@ -566,7 +566,7 @@ The macro carries 47 groups of spare cells, on a grid of 160 x 190 um over the l
 Each group's inputs, the flip-flop's clock and reset included, are tied low by four ``sg13g2_tielo`` cells of the group, and its outputs are open.
 The combinational spares and the tie cells are marked dont_touch in the database, and the flip-flop, which the scan chains leave out while its output is open and its clock tied, is not.
 ``doc/spare_cells.csv`` gives the name, cell and placement of every spare and tie cell, and ``make spare-table`` holds it equal to the layout.
-Each group holds ``sg13g2_inv_1``, ``sg13g2_nand2_1`` and ``sg13g2_nor2_1`` twice and the other cells below once; area and leakage (typical corner) are for all 47 groups, from ``scripts/physical_cells.py`` on the layout of run r33.
+Each group holds ``sg13g2_inv_1``, ``sg13g2_nand2_1`` and ``sg13g2_nor2_1`` twice and the other cells below once; area and leakage (typical corner) are for all 47 groups, from ``scripts/physical_cells.py`` on the layout of run r35.
 
 .. list-table::
    :header-rows: 1
@@ -635,21 +635,21 @@ Models behind the figures
      - cell and SRAM models
      - parasitics and activity
    * - setup and hold at the slow and fast corners, clock insertion delay, the Liberty views
-     - r33
+     - r35
      - the kit's cells at 1.08 V 125 C and 1.32 V -40 C, the kit's SRAM Liberty at 1.08 V 125 C and 1.32 V -55 C
      - extraction with the kit's nominal rules, the capacitance scaled by 1.12 at the slow and 0.88 at the fast corner
    * - setup and hold at the typical corner
-     - r33
+     - r35
      - the kit's cells and SRAMs at 1.20 V 25 C
      - nominal extraction
    * - power and static IR drop
-     - r33
+     - r35
      - the kit's cells and SRAMs at 1.20 V 25 C, typical alone
      - the workload's activity from a simulation without cell delays, so glitch power is left out
    * - DRC and LVS
-     - r33
+     - r35
      - the SRAMs as black boxes, not checked inside
-     - the kit's main and extra rules with the SRAMs' layout: ``make kit-drc-full`` (run r33), see SRAM spacing and the kit's full deck
+     - the kit's main and extra rules with the SRAMs' layout: ``make kit-drc`` (run r35; the extra rules of ``make kit-drc-full`` last on run r33), see SRAM spacing and the kit's full deck
    * - metal density
      - r12
      - the GDS with the kit's SRAM layouts
