@@ -76,7 +76,7 @@ floorplan: synth
 	$(call run_stage,2_2_macros,macro_place.tcl,$(BUILD)/2_1_floorplan.odb flow/macro_place.tcl $(COMMON))
 	$(call run_stage,2_3_pins,pin_place.tcl,$(BUILD)/2_2_macros.odb flow/pin_place.tcl $(COMMON))
 	$(call run_stage,2_4_scan,scan_replace.tcl,$(BUILD)/2_3_pins.odb flow/scan_replace.tcl $(COMMON))
-	$(call run_stage,2_5_pdn,pdn.tcl,$(BUILD)/2_4_scan.odb flow/pdn.tcl $(COMMON))
+	$(call run_stage,2_5_pdn,pdn.tcl,$(BUILD)/2_4_scan.odb flow/pdn.tcl flow/rail_feeds.tcl $(COMMON))
 
 # placement
 global-place: floorplan
