@@ -28,7 +28,7 @@ include decap.mk
 include kitdrc.mk
 
 .PHONY: all synth floorplan global-place place cts route eco final gds layout-image routed-image flow-ci check-floorplan check-floorplan-fails \
-	regfile-report regfile-report-fails regfile-report-spef-fails clock-report clock-report-fails clock-report-spef-fails ir-check ir-check-fails signoff \
+	regfile-report regfile-report-fails regfile-report-spef-fails clock-report clock-report-fails clock-report-spef-fails ir-check ir-check-fails ir-check-rail-fails signoff \
 	spare-table spare-table-fails pin-table pin-table-moved-fails pin-table-fails sram-nets sram-nets-fails \
 	clean-flow model-check cases bench-signoff early-signoff ci
 
@@ -205,6 +205,16 @@ ir-check-fails:
 	fi
 	@grep "FAIL no VDD net" $(BUILD)/ir_check_case.log
 
+# the check must reject rails that run on 70 um beyond their last via stack
+# (the case is written by tests/cases/ir/rail_end.tcl)
+ir-check-rail-fails:
+	@mkdir -p $(BUILD)
+	@if REPORT_DESIGN=tests/cases/ir/rail_end.def \
+		$(OPENROAD) scripts/ir_check.tcl > $(BUILD)/ir_check_rail_case.log 2>&1; then \
+		echo "IR check passed rails beyond their last via stack"; exit 1; \
+	fi
+	@grep "FAIL VDD rail end on the east at x = 90.72 um, y = 15.12 um lies 72.44 um beyond its last via stack" $(BUILD)/ir_check_rail_case.log
+
 # spare, decap and fill cells of the final layout, and the committed table of
 # spares, which must match it
 TYP_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -284,7 +294,7 @@ signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for check in check-floorplan check-floorplan-fails clock-report clock-report-fails clock-report-spef-fails \
-		regfile-report regfile-report-fails regfile-report-spef-fails ir-check ir-check-fails scan-check scan-check-fails xcheck xcheck-fails \
+		regfile-report regfile-report-fails regfile-report-spef-fails ir-check ir-check-fails ir-check-rail-fails scan-check scan-check-fails xcheck xcheck-fails \
 		views-check pin-table pin-table-moved-fails pin-table-fails long-bench long-bench-fails bench-fails \
 		kit-drc kit-drc-fails spare-table spare-table-fails decap-cap decap-cap-fails sram-nets sram-nets-fails; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
@@ -294,7 +304,7 @@ signoff: gds views
 early-signoff: global-place
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(BUILD)/3_1_global_place.odb --out build/signoff/ci-early
 
-ci: model-check bench-signoff xcheck xcheck-fails flow-ci early-signoff
+ci: model-check bench-signoff xcheck xcheck-fails ir-check-rail-fails flow-ci early-signoff
 
 # scan shift through every chain and the four-state reset check
 CHECKS := build/checks

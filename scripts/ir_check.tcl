@@ -35,6 +35,27 @@ set mesh_pitch 150.0
 set limit_pct 1.5
 set supply 1.2
 
+# Every Metal1 rail end must lie within $rail_end_limit um of a via stack to a
+# strap of its own supply (flow/rail_feeds.tcl). The drop at a cell on a rail
+# end beyond its last via stack depends on what the placer puts there, so the
+# drop figure below alone cannot show it: run r35 read 2.30% on such an end.
+source flow/rail_feeds.tcl
+if {[$block findNet VDD] ne "NULL" && [$block findNet VSS] ne "NULL"} {
+  if {[catch {unfed_rail_ends $block $rail_end_limit} unfed]} {
+    fail "rail ends not checked: $unfed"
+  } else {
+    foreach end [lrange $unfed 0 19] {
+      lassign $end net side x y distance
+      fail [format "%s rail end on the %s at x = %.2f um, y = %.2f um lies %.2f um beyond its last via stack, limit %.1f um" \
+        $net $side $x $y $distance $rail_end_limit]
+    }
+    if {[llength $unfed] > 20} {
+      fail "[expr {[llength $unfed] - 20}] more rail ends beyond their last via stack"
+    }
+    puts "rail ends: [llength $unfed] more than $rail_end_limit um beyond a via stack of their rail"
+  }
+}
+
 if {[$block findBTerm core_clk] ne "NULL"} {
   set ::clock_tree_built 1
   read_sdc constraints/skylark_iqc_func.sdc
