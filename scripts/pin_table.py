@@ -159,17 +159,44 @@ def supply_rows(pins):
                 fail(f"supply {name} has a shape on {layer} at x {x0} to {x1} that is not a vertical strap")
             extents.setdefault((layer, low, high), []).append((x0, x1))
         for (layer, low, high), spans in sorted(extents.items(), key=lambda item: min(item[1])):
-            centres = sorted((x0 + x1) / 2 for x0, x1 in spans)
             widths = {round(x1 - x0, 3) for x0, x1 in spans}
-            steps = Counter(round(b - a, 3) for a, b in zip(centres, centres[1:]))
-            if len(widths) != 1 or len(steps) > 1:
-                fail(f"supply {name} on {layer} has uneven straps (widths {sorted(widths)}, pitches {sorted(steps)})")
-            pitch = f"{next(iter(steps)):.2f}" if steps else ""
-            rows.append([name, layer, str(len(centres)), f"{widths.pop():.2f}", pitch,
-                         f"{centres[0]:.2f} to {centres[-1]:.2f}", f"{low:.2f} to {high:.2f}"])
+            if len(widths) != 1:
+                fail(f"supply {name} on {layer} has straps of several widths {sorted(widths)}")
+            width = f"{widths.pop():.2f}"
+            for centres, pitch in strap_runs(sorted((x0 + x1) / 2 for x0, x1 in spans)):
+                rows.append([name, layer, str(len(centres)), width, f"{pitch:.2f}" if pitch else "",
+                             f"{centres[0]:.2f} to {centres[-1]:.2f}" if len(centres) > 1 else f"{centres[0]:.2f}",
+                             f"{low:.2f} to {high:.2f}"])
     if not rows:
         fail("no supply pins")
     return rows
+
+
+def strap_runs(centres):
+    """Straps of one extent as runs at the most common pitch, each other strap alone.
+
+    The grid's regular straps share one pitch; a strap off that lattice, such
+    as one added at a rail end, stands in a row of its own."""
+    steps = Counter(round(b - a, 3) for a, b in zip(centres, centres[1:]))
+    if not steps:
+        return [(centres, None)]
+    pitch = steps.most_common(1)[0][0]
+    best = []
+    for start in centres:
+        lattice = [c for c in centres if abs((c - start) / pitch - round((c - start) / pitch)) * pitch < TOLERANCE * 10]
+        if len(lattice) > len(best):
+            best = lattice
+    runs = []
+    run = []
+    for centre in best:
+        if run and abs(centre - run[-1] - pitch) > TOLERANCE * 10:
+            runs.append(run)
+            run = []
+        run.append(centre)
+    runs.append(run)
+    result = [(run, pitch if len(run) > 1 else None) for run in runs]
+    result += [([centre], None) for centre in centres if centre not in best]
+    return sorted(result, key=lambda item: item[0][0])
 
 
 def list_table(title, header, rows):
