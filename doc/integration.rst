@@ -11,7 +11,7 @@ Views
 
 ``make views`` writes the views from the routed database into the ``views`` folder of the build.
 The LEF abstract and the two Liberty models are also kept under ``views/`` in the repository.
-The views of release 1.0 (commit 477872e) were written from the routed database of run r15, the layout that signed off, and a clean checkout of the release rebuilt them (runs r17 and r24). The views now committed are those of run r35, the layout meant for release 1.1 with the parted SRAMs, decaps and spares and the solve's residue test, which signs off in both modes. Release 1.1 is made once a clean checkout has rebuilt it. Its pins stand at release 1.0's positions, given in the tables below.
+The views of release 1.0 (commit 477872e) were written from the routed database of run r15, the layout that signed off, and a clean checkout of the release rebuilt them (runs r17 and r24). The views now committed are those of run r36, the layout meant for release 1.1 with the parted SRAMs, decaps and spares, the solve's residue test and a strap at every rail end, which signs off in both modes. Release 1.1 is made once a clean checkout has rebuilt it. Its signal pins stand at release 1.0's positions, given in the tables below.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +81,8 @@ Pins
 ----
 
 Signal pins are on the west and south edges only.
-The tables below are generated from the LEF abstract of run r15 by ``scripts/pin_table.py`` (``python3 scripts/pin_table.py views/skylark_iqc.lef``), which stops with an error on an abstract that it cannot read.
-The abstract of run r35 gives the same tables (``make pin-table``, which fails on any line of them that differs from the built abstract): release 1.1 keeps every pin of release 1.0.
+The tables below are generated from the committed LEF abstract, that of run r36, by ``scripts/pin_table.py`` (``python3 scripts/pin_table.py views/skylark_iqc.lef``), which stops with an error on an abstract that it cannot read, and ``make pin-table`` fails on any line of them that differs from the built abstract.
+The signal pins are those of release 1.0 (run r15). The supply straps are release 1.0's with nine more, one at each group of rail ends (see Power).
 Parting the facing SRAMs raised the west stack's top by 3.78 um, and the flow's ECO stage moves the west pins back to release 1.0's positions (``flow/pin_hold.tcl``).
 Positions are in the macro's coordinates in R0, with the origin at the south-west corner.
 The function, width and clock of each port are in the Skylark-IQC interface document (Ports).
@@ -219,10 +219,38 @@ Every signal pin is one rectangle at the edge of the 2069.28 x 1477.98 um outlin
      - y (um)
    * - VDD
      - TopMetal1
+     - 1
+     - 2.20
+     -
+     - 12.28
+     - 0.00 to 1477.98
+   * - VDD
+     - TopMetal1
      - 20
      - 2.20
      - 75.60
      - 85.68 to 1522.08
+     - 0.00 to 1477.98
+   * - VDD
+     - TopMetal1
+     - 1
+     - 2.20
+     -
+     - 431.72
+     - 0.00 to 1477.98
+   * - VDD
+     - TopMetal1
+     - 1
+     - 2.20
+     -
+     - 1270.28
+     - 0.00 to 1477.98
+   * - VDD
+     - TopMetal1
+     - 1
+     - 2.20
+     -
+     - 1548.74
      - 0.00 to 1477.98
    * - VDD
      - TopMetal1
@@ -233,6 +261,13 @@ Every signal pin is one rectangle at the edge of the 2069.28 x 1477.98 um outlin
      - 0.00 to 983.68
    * - VSS
      - TopMetal1
+     - 1
+     - 2.20
+     -
+     - 18.08
+     - 0.00 to 1477.98
+   * - VSS
+     - TopMetal1
      - 20
      - 2.20
      - 75.60
@@ -240,10 +275,38 @@ Every signal pin is one rectangle at the edge of the 2069.28 x 1477.98 um outlin
      - 0.00 to 1477.98
    * - VSS
      - TopMetal1
+     - 1
+     - 2.20
+     -
+     - 437.52
+     - 0.00 to 1477.98
+   * - VSS
+     - TopMetal1
+     - 1
+     - 2.20
+     -
+     - 1264.48
+     - 0.00 to 1477.98
+   * - VSS
+     - TopMetal1
+     - 1
+     - 2.20
+     -
+     - 1542.94
+     - 0.00 to 1477.98
+   * - VSS
+     - TopMetal1
      - 7
      - 2.20
      - 75.60
      - 1559.88 to 2013.48
+     - 0.00 to 983.68
+   * - VSS
+     - TopMetal1
+     - 1
+     - 2.20
+     -
+     - 2057.00
      - 0.00 to 983.68
 
 Clocks
@@ -270,7 +333,7 @@ The streams and the correction output are timed on ``core_clk``, and the front e
 
 Insertion delay is the arrival at the clock pins of the registers and SRAMs, measured from a clock pin driven by a ``sg13g2_buf_2`` as in the constraints.
 Slow figures are late arrivals and fast figures early arrivals, both with the 5% OCV of the constraints.
-The figures below come from the clock report (``make clock-report``) on the routed layout of run r35, with each corner's extracted parasitics; release 1.0's (run r15) are given beside them.
+The figures below come from the clock report (``make clock-report``) on the routed layout of run r36, with each corner's extracted parasitics; release 1.0's (run r15) are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -283,27 +346,27 @@ The figures below come from the clock report (``make clock-report``) on the rout
      - release 1.0: insertion, skew (ns)
    * - ``core_clk``, slow
      - 4,031
-     - 1.869 to 2.251
+     - 1.884 to 2.248
      - 2.055
-     - 0.382
+     - 0.364
      - 1.794 to 2.201, 0.406
    * - ``core_clk``, fast
      - 4,031
-     - 0.714 to 0.890
+     - 0.714 to 0.883
      - 0.798
-     - 0.176
+     - 0.169
      - 0.702 to 0.889, 0.187
    * - ``cfg_clk``, slow
      - 64
-     - 0.830 to 0.879
+     - 0.832 to 0.878
      - 0.870
-     - 0.048
+     - 0.046
      - 0.861 to 0.907, 0.045
    * - ``cfg_clk``, fast
      - 64
-     - 0.303 to 0.334
-     - 0.328
-     - 0.031
+     - 0.308 to 0.337
+     - 0.333
+     - 0.029
      - 0.320 to 0.347, 0.027
 
 The Liberty models carry the insertion delay as minimum and maximum clock-tree-path arcs on each clock pin.
@@ -373,15 +436,15 @@ The table gives the maximum delays of mode ``func`` and the arcs that the Libert
      - held low
      - none
 
-Sign-off met every budget at the slow, typical and fast corners in both modes (run r35, slack check with every timing item passing; release 1.0: run r15).
+Sign-off met every budget at the slow, typical and fast corners in both modes (run r36, slack check with every timing item passing; release 1.0: run r15).
 
-The Liberty models were written by ``write_timing_model`` from the routed database of run r35 and its extraction at each corner, in mode ``func`` only, one corner per session.
+The Liberty models were written by ``write_timing_model`` from the routed database of run r36 and its extraction at each corner, in mode ``func`` only, one corner per session.
 Their setup and hold values include the 5% OCV of the constraints, while the delay arcs are nominal.
 The chip's derates apply to the delay arcs alone.
 The comment attribute of each model gives the mean register arrival that the budgets count from at that corner.
 VDD and VSS are power pins at the corner's voltage.
 Mode ``shift`` is not modelled.
-Its timing was signed off on the block with the shift constraints, which give every port 40% of the 40 ns period (run r35, worst setup slack +7.000 ns at the slow corner and worst hold slack +0.113 ns at the fast corner).
+Its timing was signed off on the block with the shift constraints, which give every port 40% of the 40 ns period (run r36, worst setup slack +6.998 ns at the slow corner and worst hold slack +0.118 ns at the fast corner).
 A chip that times shift itself reads the netlist, the SPEF and ``skylark_iqc_shift.sdc``.
 
 Power
@@ -390,17 +453,19 @@ Power
 The block's grid consists of Metal1 rails joined to vertical TopMetal1 straps, with Metal5 straps over the SRAMs' supply pins.
 The TopMetal1 straps are the VDD and VSS pins, listed in the supply table under Pins.
 They are 2.2 um wide at a pitch of 75.6 um per rail, and each VSS strap lies 37.8 um west of a VDD strap.
+Nine more straps stand just inside the rail ends that this pitch leaves more than 10 um beyond a via stack of their rail: at the core's west edge (x = 12.28 and 18.08 um), beside the west stack's halo (431.72 and 437.52 um), beside the east stack's halo (1264.48 and 1270.28 um), at the keep-out's west edge (1542.94 and 1548.74 um) and at the core's east edge below the keep-out (2057.00 um). Their via stacks join only the rails that end there.
+Every Metal1 rail end thus lies within 10 um of a via stack of its rail, which the power-grid stage and ``make ir-check`` both hold.
 The straps east of x = 1551.96 um end at y = 983.68 um, below the keep-out.
 TopMetal2 belongs to the chip.
 
 The chip feeds the macro from a TopMetal2 mesh of horizontal lines, with each rail's lines 150 um apart and the VSS lines 75 um from the VDD lines.
 Each line must be joined to every TopMetal1 strap of its rail that it crosses.
-The block's IR check placed the VDD lines at y = 75, 225, 375 um and so on and the VSS lines at y = 150, 300, 450 um and so on, in the macro's coordinates, which gives 249 VDD and 222 VSS feed points.
+The block's IR check placed the VDD lines at y = 75, 225, 375 um and so on and the VSS lines at y = 150, 300, 450 um and so on, in the macro's coordinates, which gives 289 VDD and 264 VSS feed points.
 A coarser mesh moves more of the drop into the block.
 
 The specification's static IR-drop limit of 3% per rail is shared between the levels.
 The block holds 1.5% from the feed points to its cells, and the chip's mesh may drop the other 1.5% (18 mV of 1.2 V) from the supply to the feed points.
-The workload draws 23.17 mW at 122.88 MHz at the typical corner (run r35), about 19.3 mA per instance.
+The workload draws 23.18 mW at 122.88 MHz at the typical corner (run r36), about 19.3 mA per instance.
 
 .. list-table::
    :header-rows: 1
@@ -410,20 +475,16 @@ The workload draws 23.17 mW at 122.88 MHz at the typical corner (run r35), about
      - VSS
      - run
    * - fed over all TopMetal1 pins with ideal supplies (sign-off)
-     - 0.278% (3.33 mV)
-     - 0.116% (1.39 mV)
-     - r35
+     - 0.083% (0.99 mV)
+     - 0.074% (0.89 mV)
+     - r36
    * - fed only at the crossings of the 150 um mesh (the block's IR check, limit 1.5%)
-     - 2.30% (27.60 mV), over the limit
-     - 0.64% (7.68 mV)
-     - r35
-   * - the same mesh, release 1.0
-     - 0.44% (5.25 mV)
-     - 0.46% (5.50 mV)
-     - r15
+     - 0.43% (5.18 mV)
+     - 0.15% (1.86 mV)
+     - r36
 
 Both drops and the power are estimates at the typical corner alone.
-The worst VDD node from the mesh lies on a Metal1 rail that ends at the core-side halo of ``u_stat2``, beyond its last via stack to the straps, under the clock buffer ``clkbuf_core_clk_2_982`` at (1264.56, 611.85) um (run r35). Run r33 read 1.12% on the same rail. The chip's mesh alone does not hold the block to 1.5% on this layout, and the block's share is open until the rail is strapped or the buffer moved.
+The worst VDD node from the mesh is the clock buffer ``clkbuf_core_clk_delay_998`` at (710.47, 884.24) um, and the worst VSS node lies at (524.15, 268.76) um (run r36).
 
 Keep-out
 --------
@@ -447,8 +508,8 @@ The keep-out is the north-east quarter of the die's width by a third of its heig
 In MY the keep-out spans x = 0 to 517.32 um of the placed instance.
 It is reserved for the chain's DAC and PA trim fuse bank.
 The macro has no rows, cells, routing, grid or obstruction there on any layer.
-The floorplan check of run r35 found no row, cell or grid shape in it, and the keep-out check of the views (``make check-views-keepout``) finds no pin or obstruction in it in the abstract of run r35.
-The nearest shapes are the TopMetal1 straps, which end at y = 983.68 um, and the Metal1 obstruction, which ends at y = 983.02 um.
+The floorplan check of run r36 found no row, cell or grid shape in it, and the keep-out check of the views (``make check-views-keepout``) finds no pin or obstruction in it in the abstract of run r36.
+The nearest shapes below it are the TopMetal1 straps, which end at y = 983.68 um, and the Metal1 obstruction, which ends at y = 983.02 um; beside its west edge the VDD strap at x = 1548.74 um stands 2.12 um short of it.
 The chip's fill must stay out of the keep-out.
 
 Metal density and fill
@@ -507,7 +568,7 @@ This is 0.1092 to 0.2132 um2 on data, control, reset and test pins and 1.4508 um
 Each output pin carries an ``ANTENNADIFFAREA`` of 0.7086 um2, the diffusion of its driver.
 ``reg_wdata[31:10]`` reach no cell and carry no antenna area.
 The abstract has no partial metal or cut areas, so the chip's antenna check counts only the metal that the chip adds to each net.
-The wires inside the macro were checked with the block, and the flow's antenna check found 0 violations (run r35).
+The wires inside the macro were checked with the block, and the flow's antenna check found 0 violations (run r36).
 A stricter copy of the kit's antenna deck, which gives no credit for a diode that only a higher metal joins, read two gates just over the ratio of 200: the input of ``fanout8659`` at 200.4 and a gate inside ``u_stat0``'s SRAM at 201.9 (run r24, the same layout).
 
 Scan
@@ -515,7 +576,7 @@ Scan
 
 All flip-flops except the first stages of the synchronizers are scan flip-flops on nine chains, 4,082 flops in all.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` without inversion, and no chain mixes clocks.
-The lengths below come from the scan check (``make scan-check``), which traced the chains in the routed database of run r35 and shifted a pattern through each of them in simulation of its netlist.
+The lengths below come from the scan check (``make scan-check``), which traced the chains in the routed database of run r36 and shifted a pattern through each of them in simulation of its netlist.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +600,7 @@ Loading the longest chain takes 503 cycles, 20.12 us at 25 MHz.
 Capture, with ``scan_en`` low and ``test_mode`` high, has no constraints of its own, and its data paths are those of mode ``func``.
 The RTL ties ``scan_out`` low because the chains are stitched into the netlist after synthesis.
 A simulation of the chip on the RTL therefore sees no chain.
-Sign-off's equivalence check compares the netlist with the RTL with ``scan_en`` low and leaves ``scan_out`` out (run r35).
+Sign-off's equivalence check compares the netlist with the RTL with ``scan_en`` low and leaves ``scan_out`` out (run r36).
 
 SRAM spacing and the kit's full deck
 -----------------------------------
@@ -557,7 +618,7 @@ Decap cells
 
 The fill outside the SRAM channels is the kit's decap cells wherever one fits, with plain fill cells in the rest, placed before detailed routing.
 The kit gives no capacitance for them. A simulation of the kit's netlists with its device models (``make decap-cap``, typical corner, 1.2 V, 27 C, no layout parasitics) gives 17.92 fF for ``sg13g2_decap_4`` and 35.46 fF for ``sg13g2_decap_8``.
-The layout of run r35 holds 64,759 ``sg13g2_decap_8`` and 9,400 ``sg13g2_decap_4``, 890,713 um2 in all, which give 2,465 pF between VDD and VSS by those figures and leak 55.0 uW at the typical corner (``scripts/physical_cells.py``).
+The layout of run r36 holds 64,747 ``sg13g2_decap_8`` and 9,380 ``sg13g2_decap_4``, 890,415 um2 in all, which give 2,464 pF between VDD and VSS by those figures and leak 54.9 uW at the typical corner (``scripts/physical_cells.py``).
 
 Changes after tape-out
 ----------------------
@@ -566,7 +627,7 @@ The macro carries 47 groups of spare cells, on a grid of 160 x 190 um over the l
 Each group's inputs, the flip-flop's clock and reset included, are tied low by four ``sg13g2_tielo`` cells of the group, and its outputs are open.
 The combinational spares and the tie cells are marked dont_touch in the database, and the flip-flop, which the scan chains leave out while its output is open and its clock tied, is not.
 ``doc/spare_cells.csv`` gives the name, cell and placement of every spare and tie cell, and ``make spare-table`` holds it equal to the layout.
-Each group holds ``sg13g2_inv_1``, ``sg13g2_nand2_1`` and ``sg13g2_nor2_1`` twice and the other cells below once; area and leakage (typical corner) are for all 47 groups, from ``scripts/physical_cells.py`` on the layout of run r35.
+Each group holds ``sg13g2_inv_1``, ``sg13g2_nand2_1`` and ``sg13g2_nor2_1`` twice and the other cells below once; area and leakage (typical corner) are for all 47 groups, from ``scripts/physical_cells.py`` on the layout of run r36.
 
 .. list-table::
    :header-rows: 1
@@ -635,21 +696,21 @@ Models behind the figures
      - cell and SRAM models
      - parasitics and activity
    * - setup and hold at the slow and fast corners, clock insertion delay, the Liberty views
-     - r35
+     - r36
      - the kit's cells at 1.08 V 125 C and 1.32 V -40 C, the kit's SRAM Liberty at 1.08 V 125 C and 1.32 V -55 C
      - extraction with the kit's nominal rules, the capacitance scaled by 1.12 at the slow and 0.88 at the fast corner
    * - setup and hold at the typical corner
-     - r35
+     - r36
      - the kit's cells and SRAMs at 1.20 V 25 C
      - nominal extraction
    * - power and static IR drop
-     - r35
+     - r36
      - the kit's cells and SRAMs at 1.20 V 25 C, typical alone
      - the workload's activity from a simulation without cell delays, so glitch power is left out
    * - DRC and LVS
-     - r35
+     - r36
      - the SRAMs as black boxes, not checked inside
-     - the kit's main and extra rules with the SRAMs' layout: ``make kit-drc`` (run r35; the extra rules of ``make kit-drc-full`` last on run r33), see SRAM spacing and the kit's full deck
+     - the kit's main and extra rules with the SRAMs' layout: ``make kit-drc`` (run r36; the extra rules of ``make kit-drc-full`` last on run r33), see SRAM spacing and the kit's full deck
    * - metal density
      - r12
      - the GDS with the kit's SRAM layouts
