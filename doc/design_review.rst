@@ -189,3 +189,8 @@ A second reading of the plan later added rows S1 to S5, the closure of the layou
      - serious
      - A third test makes the pair ill-conditioned when its determinant is no larger than ``r + 2``, with ``r = 2N 2**15 / (A + B)`` from the fold count and ``RECIP(A + B)``, which lies above the residue of any singular pair (the specification, Conditioning). It adds a load, a CMAC issue and a CADD issue to each pair, and the solve takes 85 cycles a pair. Bins 40 dB or more apart within a pair are now ill-conditioned in every run, since their determinant cannot be told from the residue.
      - bench run ``singular`` (cases ``singular_one``, ``singular_twice`` and ``singular_repeat``, which fail on the previous RTL); model self-check ``conditioning`` (one block repeated over 1 to 16 folds with bins up to 50 dB apart, independent blocks at two levels 40 dB apart) and its failing case; layout run r35
+   * - H9
+     - The power grid joined the Metal1 rails to TopMetal1 straps every 75.6 um per rail, wherever the rail happened to cross one, so a rail that ends at the core's edge, a macro's halo or the keep-out ran up to 75.6 um beyond its last via stack: 747 rail ends lay more than 10 um beyond one. The drop at a cell on such an end depended on what the placer put there, and ``make ir-check`` read 2.30% on VDD from the chip's mesh under a clock buffer 52.8 um beyond the last stack beside ``u_stat2`` (run r35), against the block's share of 1.5%. The IR check judged only the drop of the placement at hand.
+     - major
+     - ``flow/pdn.tcl`` builds the regular grid, finds every rail end more than 10 um beyond a via stack of its rail, adds one strap of that rail just inside the end (nine straps), keeps their via stacks only where a rail ends, and stops if any end is still unfed (``flow/rail_feeds.tcl``). ``make ir-check`` fails on any such end, whatever the drop.
+     - ``make ir-check-rail-fails`` (rails 72 to 77 um beyond their only stack, in CI); ``make ir-check`` on runs r35 (fails) and r36; ``runs/r36_rail_ends.rst``

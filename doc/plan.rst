@@ -481,6 +481,7 @@ The stream and correction pins are on the west edge above the west stack, and th
 The pins keep release 1.0's positions, which the integration notes publish: the west pins stand as they did when the west stack was one row lower, and a change to the stacks moves no pin.
 
 The power grid uses Metal1 rails and vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, which are also the block's VDD and VSS pins.
+Where a rail ends at the core's edge, a macro's halo or the keep-out more than 10 um beyond a via stack of its rail, one more strap of that rail stands just inside the end, with via stacks only to the rails that end there, so that no cell sits on a rail end fed along the rail alone.
 Metal5 straps cross the SRAMs' Metal4 supply pins.
 Signals use Metal2 to Metal5, and TopMetal2 is left to the chip.
 The fill is the kit's decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) wherever one fits, with plain fill cells in the rest, and it is placed before detailed routing.

@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design.
 WNS and TNS are setup at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps uncertainty, and hold is at the fast corner.
 Area is the placed standard-cell area without the macros.
 
-``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10, again in run r15, in run r26, in run r28, in run r30, in run r33 and last in run r35, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
+``signoff.csv`` is generated: sign-off wrote it with ``signoff run signoff/skylark_iqc.toml --record`` in run r10, again in run r15, in run r26, in run r28, in run r30, in run r33, in run r35 and last in run r36, and its record check compares every later full run with those figures (within 2%, a slack within 2% of the period).
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +360,13 @@ Area is the placed standard-cell area without the macros.
      - 0 router markers, 0 DRC
      - 707,333 (sign-off)
      - ``r35_residue_test.rst``
+   * - r36
+     - 9153087 (a strap at every rail end in the power grid), RTL of 4752dec, stages before the power grid from r35's build, the rest at 7 threads
+     - GDS, views, sign-off with ``--record`` (SIGNOFF PASS), own checks (all pass; ``make ir-check`` VDD 0.43% from the mesh)
+     - +0.277
+     - 0
+     - +0.118
+     - 0
+     - 0 router markers, 0 DRC
+     - 707,438 (sign-off)
+     - ``r36_rail_ends.rst``

@@ -12,40 +12,41 @@ Its GDS is not fit for tape-out: two pairs of SRAMs abut top edge to top edge, w
 Its solve also takes a pair whose determinant is only the rounding residue of its statistics for a solvable one, so with N = 1, or with one block captured in every fold, it sends taps made of rounding residue when the two bins of a pair lie far enough apart (design review H8).
 
 The main line builds release 1.1, which is not yet made.
-It parts the facing SRAMs by one row, fills with decap cells, carries 611 spare cells, reads the constraints on the extraction in its ECO and final stages, and holds the west-edge pins at release 1.0's positions and every SRAM input net to 500 um (runs r25 to r33, design review H1 to H7).
-Its RTL adds the solve's residue test (commit 4752dec, design review H8), and run r35 laid it out anew from synthesis with the flow unchanged (`runs/r35_residue_test.rst`).
-On r35's layout `signoff run` in both modes (`func`, `shift`) at the slow, typical and fast corners ends in SIGNOFF PASS, with `--release` too. Every own check passes except the IR check fed from the chip's mesh, which reads 2.30% on VDD against the block's share of 1.5% (see Targets and results); this is a listed miss of the layout, open.
-The committed views and `runs/signoff.csv` are r35's.
-`make signoff` from a clean checkout of r35's commit has not been run, and release 1.1 needs it.
+It parts the facing SRAMs by one row, fills with decap cells, carries 611 spare cells, reads the constraints on the extraction in its ECO and final stages, holds the west-edge pins at release 1.0's positions and every SRAM input net to 500 um (runs r25 to r33, design review H1 to H7), and gives every Metal1 rail end a via stack to a strap of its rail within 10 um (design review H9).
+Its RTL adds the solve's residue test (commit 4752dec, design review H8).
+Run r36 laid that RTL out with the power grid of commit 9153087 (`runs/r36_rail_ends.rst`).
+On r36's layout `signoff run` in both modes (`func`, `shift`) at the slow, typical and fast corners ends in SIGNOFF PASS, and every own check of `make signoff` passes.
+The committed views and `runs/signoff.csv` are r36's.
+`make signoff` from a clean checkout of r36's commit has not been run, and release 1.1 needs it.
 `signoff/pending` lists one known weakness of the bench and the tool row for the SRAMs' layout, for which `make kit-drc` stands in.
 
 The RTL is frozen (see RTL freeze below).
 
-![routed layout, run r35](runs/r35_routed.png)
+![routed layout, run r36](runs/r36_routed.png)
 
 ## Targets and results
 
-Release 1.1's targets against release 1.0, on r35's layout (sign-off unless marked own):
+Release 1.1's targets against release 1.0, on r36's layout (sign-off unless marked own):
 
-| target | release 1.0 (r15) | r35 | met |
+| target | release 1.0 (r15) | r36 | met |
 |---|---|---|---|
-| setup WNS, slow, func / shift, at least +0.185 ns | +0.235 / +6.942 ns | +0.179 / +7.000 ns, TNS 0 | no, func 6 ps short (slack at least 0 is met) |
-| hold WNS, fast, func / shift, at least +0.030 ns | +0.052 / +0.052 ns | +0.113 / +0.113 ns, TNS 0 | yes |
-| hold WNS, slow and typical (func / shift) | +0.141, +0.100 ns | +0.122, +0.122 / +0.122 ns | |
-| power, workload, typical, at most 23.86 mW | 23.39 mW | 23.17 mW (leakage 0.067 mW, of it decaps 0.055 and spares with their ties 0.0001) | yes |
+| setup WNS, slow, func / shift, at least +0.185 ns | +0.235 / +6.942 ns | +0.277 / +6.998 ns, TNS 0 | yes |
+| hold WNS, fast, func / shift, at least +0.030 ns | +0.052 / +0.052 ns | +0.118 / +0.118 ns, TNS 0 | yes |
+| hold WNS, slow and typical (func / shift) | +0.141, +0.100 ns | +0.216, +0.161 / +0.216, +0.161 ns | |
+| removal WNS, fast, shift | not read | +0.014 ns (`core_rst_n` into `u_core_reset` `second_stage`) | slack at least 0 |
+| power, workload, typical, at most 23.86 mW | 23.39 mW | 23.18 mW (leakage 0.067 mW, of it decaps 0.055 and spares with their ties 0.0001) | yes |
 | clock power, at most 6.10 mW | 5.98 mW | 5.64 mW | yes |
 | kit's main rules with the SRAMs' layout (own, `make kit-drc`) | 1,936 M2.b outside the SRAMs (r23) | none outside; 6,144 off-grid pins inside, each SRAM as its layout alone | yes |
 | DRC, LVS, antenna, router markers | 0, passes, 0, 0 | 0, passes, 0, 0 | yes |
-| pin positions as in release 1.0 (own, `make pin-table`) | the published tables | the published tables; the ECO stage moves 86 west pins back by 0.42 to 3.78 um | yes |
-| IR drop over the pins / from the chip mesh (own, limit 3% / 1.5%) | 0.110% / 0.44% VDD, 0.46% VSS | 0.278% / 2.30% VDD, 0.64% VSS | no, VDD from the mesh (`make ir-check` fails) |
-| longest SRAM input net, at most 500 um (own, `make sram-nets`) | 484.7 um | 460.4 um | yes |
-| core_clk skew slow / fast (own, aim 0.2 ns) | 0.406 / 0.187 ns | 0.382 / 0.176 ns | slow open |
-| core_clk insertion slow / fast (own) | 1.794-2.201 / 0.702-0.889 ns | 1.869-2.251 / 0.714-0.890 ns | |
-| standard cells besides fill and decap, cell area | 49,711, 689,548 um2 | 51,097, 707,333 um2, with 611 spares and 188 tie cells | |
-| decaps | none | 74,159 cells, 890,713 um2, 2,465 pF | |
+| pin positions as in release 1.0 (own, `make pin-table`) | the published tables | the published signal pins; the ECO stage moves 86 west pins back by 0.42 to 3.78 um; nine more supply straps | yes |
+| IR drop over the pins / from the chip mesh (own, limit 3% / 1.5%) | 0.110% / 0.44% VDD, 0.46% VSS | 0.083% / 0.43% VDD, 0.074% / 0.15% VSS | yes |
+| rail ends within 10 um of a via stack of their rail (own, `make ir-check`) | not checked | all | yes |
+| longest SRAM input net, at most 500 um (own, `make sram-nets`) | 484.7 um | 448.6 um | yes |
+| core_clk skew slow / fast (own, aim 0.2 ns) | 0.406 / 0.187 ns | 0.364 / 0.169 ns | slow open |
+| core_clk insertion slow / fast (own) | 1.794-2.201 / 0.702-0.889 ns | 1.884-2.248 / 0.714-0.883 ns | |
+| standard cells besides fill and decap, cell area | 49,711, 689,548 um2 | 51,094, 707,438 um2, with 611 spares and 188 tie cells | |
+| decaps | none | 74,127 cells, 890,415 um2, 2,464 pF | |
 | scan | 4,081 flops on 9 chains | 4,082 flops on 9 chains, 47 spare flops left out (own) | yes |
-
-The worst VDD node from the chip mesh lies under a clock buffer at the end of a Metal1 rail beside `u_stat2`'s halo (integration notes, Power). On r33's layout the same rail read 1.12%.
 
 The table below gives release 1.0's figures.
 
@@ -103,11 +104,11 @@ Each release is named by its commit, with the run that its figures come from and
 | release | commit | run of its figures | clean-checkout run |
 |---|---|---|---|
 | 1.0 | 477872e | r15 (flow 4809934, views and sign-off record 377831b) | r17 |
-| 1.1 | not made | r35 (RTL 4752dec, flow 0e51bc0, views and sign-off record e8cd32d): SIGNOFF PASS, `make ir-check` failing | not run for r35; r31 rebuilt r30's commit 8ebe09e |
+| 1.1 | not made | r36 (RTL 4752dec, flow 9153087, views and sign-off record in the commit that records r36): SIGNOFF PASS, every own check passing | not run for r36; r31 rebuilt r30's commit 8ebe09e |
 
 Release 1.0. Closed: specification, interface, design review, reference model, full RTL, self-checking bench with coverage and mutants in CI, the workload compared with the model and a 256-fold run, constraints for both modes, the flow from synthesis through an ECO on sign-off's extraction to GDS with its own clock tree, full sign-off in both modes (SIGNOFF PASS, run r15), the hand-off views and their checks, the scan shift check through all nine chains, the four-state reset check, and RTL freeze.
 Open, listed in `signoff/pending`: two mutants that change nothing at the ports, and the tool row for the SRAMs' layout, which sign-off's DRC does not read and `make kit-drc` checks instead (design review G8, H3).
-Open, not in sign-off: the clock skew of 0.41 ns at the slow corner (0.19 ns fast) is above the aim of 0.2 ns after routing, although the tree read 0.12 ns before routing (run r15), and on r35's layout it is 0.382 ns slow and 0.176 ns fast.
+Open, not in sign-off: the clock skew of 0.41 ns at the slow corner (0.19 ns fast) is above the aim of 0.2 ns after routing, although the tree read 0.12 ns before routing (run r15), and on r36's layout it is 0.364 ns slow and 0.169 ns fast.
 Three attempts missed it and none was kept: the clock on Metal4 and Metal5 (run r18, 0.43 ns), balancing the routed tree again with delay buffers (run r19, 0.40 ns), and balancing it by drive strength on its own extraction in passes (runs r21 and r22), whose best, 0.231 ns slow and 0.122 ns fast, read 7.36 mW of clock power against 5.98 mW and +0.143 ns of setup against +0.235 ns in sign-off after the ECO, and missed removal in shift mode by 0.002 ns.
 What limits it is the route of the long clock nets, known only once the signals are routed around them and changed by every edit of the tree (`runs/r18_skew_after_routing.rst`, `runs/r21_clock_on_extraction.rst`).
 Not checked in sign-off: the inside of the SRAMs, which its DRC and LVS take as black boxes, and metal density after the chip's fill. The kit's full DRC deck was run once with the SRAMs' layout (run r23).
@@ -115,7 +116,7 @@ Not checked in sign-off: the inside of the SRAMs, which its DRC and LVS take as 
 ## RTL freeze
 
 The RTL was frozen at commit f05f389, the RTL of runs r04 to r33.
-It has changed once since, at commit 4752dec, which adds the solve's residue test (design review H8); run r35 is its first layout.
+It has changed once since, at commit 4752dec, which adds the solve's residue test (design review H8); runs r35 and r36 are its layouts.
 The die is 2069.28 x 1477.98 um (3.058 mm2), which gives 52% utilization by the plan's definition, and it is fixed from now on.
 A later change to `rtl/` needs a reason from a report, a review item or a failing test.
 
@@ -127,9 +128,9 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 
     make ci
 
-runs the checks of continuous integration (on a clean clone of c756c6c it took 4 minutes 54 seconds on one machine, and of a3108bd 13 minutes on the machine of run r24): the model's self-checks, the bench with coverage and mutants through `signoff run signoff/skylark_iqc.toml --only lock,design,bench,coverage,mutants`, the four-state reset check in Icarus and its failing case, the flow through global placement with its own failing checks and the floorplan check, and `signoff run --early` on the placed database.
+runs the checks of continuous integration (on a clean clone of c756c6c it took 4 minutes 54 seconds on one machine, and of a3108bd 13 minutes on the machine of run r24): the model's self-checks, the bench with coverage and mutants through `signoff run signoff/skylark_iqc.toml --only lock,design,bench,coverage,mutants`, the four-state reset check in Icarus and its failing case, the IR check's failing case for rail ends beyond their last via stack, the flow through global placement with its own failing checks and the floorplan check, and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds every result to GDS from a clean checkout, builds the hand-off views, runs the full `signoff run` and then the project's own checks: the kit's main DRC rules with the SRAMs' layout (`make kit-drc`, about 46 minutes at 4 processes in run r26), the spare table and the decap capacitance, the pin tables of the integration notes against the built abstract (`make pin-table`), the longest routed input net of each SRAM against 500 um (`make sram-nets`), floorplan, the clock report (skew and insertion delay by level) and the register-file report on each corner's extraction, IR drop fed from the chip's mesh, the scan shift through every chain, the four-state reset check, the checks of the views, and the bench's 256-fold run against the model (`make long-bench`), each with its failing case.
+`make signoff` rebuilds every result to GDS from a clean checkout, builds the hand-off views, runs the full `signoff run` and then the project's own checks: the kit's main DRC rules with the SRAMs' layout (`make kit-drc`, about 46 minutes at 4 processes in run r26), the spare table and the decap capacitance, the pin tables of the integration notes against the built abstract (`make pin-table`), the longest routed input net of each SRAM against 500 um (`make sram-nets`), floorplan, the clock report (skew and insertion delay by level) and the register-file report on each corner's extraction, IR drop fed from the chip's mesh with the rail-end test, the scan shift through every chain, the four-state reset check, the checks of the views, and the bench's 256-fold run against the model (`make long-bench`), each with its failing case.
 The 256-fold run takes 4,661,396 cycles of the design, 16 s of simulation after about 3 minutes of Verilator build (run r35's own checks).
 The flow's results repeat exactly at a fixed thread count, and every run record names its own. The default is 7 threads (`NUM_CORES`), the count of run r15, whose views and record are committed; at another count the layout differs and sign-off's rebuilt and record checks fail.
 The time of `make signoff` depends on the machine, and each time here is that of one run on its machine.
