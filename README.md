@@ -104,7 +104,7 @@ Each release is named by its commit, with the run that its figures come from and
 | release | commit | run of its figures | clean-checkout run |
 |---|---|---|---|
 | 1.0 | 477872e | r15 (flow 4809934, views and sign-off record 377831b) | r17 |
-| 1.1 | not made | r36 (RTL 4752dec, flow 9153087, views and sign-off record in the commit that records r36): SIGNOFF PASS, every own check passing | not run for r36; r31 rebuilt r30's commit 8ebe09e |
+| 1.1 | not made | r36 (RTL 4752dec, flow 9153087, views and sign-off record 0383868): SIGNOFF PASS, every own check passing | not run for r36; r31 rebuilt r30's commit 8ebe09e |
 
 Release 1.0. Closed: specification, interface, design review, reference model, full RTL, self-checking bench with coverage and mutants in CI, the workload compared with the model and a 256-fold run, constraints for both modes, the flow from synthesis through an ECO on sign-off's extraction to GDS with its own clock tree, full sign-off in both modes (SIGNOFF PASS, run r15), the hand-off views and their checks, the scan shift check through all nine chains, the four-state reset check, and RTL freeze.
 Open, listed in `signoff/pending`: two mutants that change nothing at the ports, and the tool row for the SRAMs' layout, which sign-off's DRC does not read and `make kit-drc` checks instead (design review G8, H3).
