@@ -179,4 +179,8 @@ The decaps are 64,747 ``sg13g2_decap_8`` and 9,380 ``sg13g2_decap_4`` (890,415 u
 
 .. image:: r36_routed.png
 
-Not run on r36: ``make signoff`` from a clean checkout, and the kit's extra rules (``make kit-drc-full``).
+``signoff run --release`` on r36's build with the tree at ccdada4, whose later commits than 9153087 change the IR check, the pin-table script, documents, the views and the sign-off record only: SIGNOFF PASS, 31 passed, the record check comparing every figure with ``runs/signoff.csv``.
+
+A clean clone of ccdada4 built with ``make place`` at 7 threads from an empty build folder in 5 minutes 12 seconds, synthesis included, and gave r36's input hashes at synthesis, power grid and detailed placement and the same detailed-placement DEF, byte for byte.
+
+Not run on r36: ``make signoff`` from a clean checkout to the end.

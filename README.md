@@ -15,7 +15,7 @@ The main line builds release 1.1, which is not yet made.
 It parts the facing SRAMs by one row, fills with decap cells, carries 611 spare cells, reads the constraints on the extraction in its ECO and final stages, holds the west-edge pins at release 1.0's positions and every SRAM input net to 500 um (runs r25 to r33, design review H1 to H7), and gives every Metal1 rail end a via stack to a strap of its rail within 10 um (design review H9).
 Its RTL adds the solve's residue test (commit 4752dec, design review H8).
 Run r36 laid that RTL out with the power grid of commit 9153087 (`runs/r36_rail_ends.rst`).
-On r36's layout `signoff run` in both modes (`func`, `shift`) at the slow, typical and fast corners ends in SIGNOFF PASS, and every own check of `make signoff` passes.
+On r36's layout `signoff run` in both modes (`func`, `shift`) at the slow, typical and fast corners ends in SIGNOFF PASS, with `--release` too, and every own check of `make signoff` passes.
 The committed views and `runs/signoff.csv` are r36's.
 `make signoff` from a clean checkout of r36's commit has not been run, and release 1.1 needs it.
 `signoff/pending` lists one known weakness of the bench and the tool row for the SRAMs' layout, for which `make kit-drc` stands in.
@@ -128,7 +128,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 
     make ci
 
-runs the checks of continuous integration (on a clean clone of c756c6c it took 4 minutes 54 seconds on one machine, and of a3108bd 13 minutes on the machine of run r24): the model's self-checks, the bench with coverage and mutants through `signoff run signoff/skylark_iqc.toml --only lock,design,bench,coverage,mutants`, the four-state reset check in Icarus and its failing case, the IR check's failing case for rail ends beyond their last via stack, the flow through global placement with its own failing checks and the floorplan check, and `signoff run --early` on the placed database.
+runs the checks of continuous integration (on a clean clone of c756c6c it took 4 minutes 54 seconds on one machine, of a3108bd 13 minutes on the machine of run r24, and of ccdada4 7 minutes 22 seconds on the machine of run r36): the model's self-checks, the bench with coverage and mutants through `signoff run signoff/skylark_iqc.toml --only lock,design,bench,coverage,mutants`, the four-state reset check in Icarus and its failing case, the IR check's failing case for rail ends beyond their last via stack, the flow through global placement with its own failing checks and the floorplan check, and `signoff run --early` on the placed database.
 
 `make signoff` rebuilds every result to GDS from a clean checkout, builds the hand-off views, runs the full `signoff run` and then the project's own checks: the kit's main DRC rules with the SRAMs' layout (`make kit-drc`, about 46 minutes at 4 processes in run r26), the spare table and the decap capacitance, the pin tables of the integration notes against the built abstract (`make pin-table`), the longest routed input net of each SRAM against 500 um (`make sram-nets`), floorplan, the clock report (skew and insertion delay by level) and the register-file report on each corner's extraction, IR drop fed from the chip's mesh with the rail-end test, the scan shift through every chain, the four-state reset check, the checks of the views, and the bench's 256-fold run against the model (`make long-bench`), each with its failing case.
 The 256-fold run takes 4,661,396 cycles of the design, 16 s of simulation after about 3 minutes of Verilator build (run r35's own checks).
