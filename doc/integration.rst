@@ -710,7 +710,7 @@ Models behind the figures
    * - DRC and LVS
      - r36
      - the SRAMs as black boxes, not checked inside
-     - the kit's main and extra rules with the SRAMs' layout: ``make kit-drc`` (run r36; the extra rules of ``make kit-drc-full`` last on run r33), see SRAM spacing and the kit's full deck
+     - the kit's main and extra rules with the SRAMs' layout: ``make kit-drc`` and ``make kit-drc-full`` (run r36), see SRAM spacing and the kit's full deck
    * - metal density
      - r12
      - the GDS with the kit's SRAM layouts

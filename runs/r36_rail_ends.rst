@@ -183,4 +183,8 @@ The decaps are 64,747 ``sg13g2_decap_8`` and 9,380 ``sg13g2_decap_4`` (890,415 u
 
 A clean clone of ccdada4 built with ``make place`` at 7 threads from an empty build folder in 5 minutes 12 seconds, synthesis included, and gave r36's input hashes at synthesis, power grid and detailed placement and the same detailed-placement DEF, byte for byte.
 
+``make kit-drc-full`` (the kit's main and extra rules with the SRAMs' layout, 7 processes, 89 minutes) on r36's GDS: no marker outside the SRAMs, and the 6,144 off-grid pin markers of the 8 SRAMs equal to their masters alone.
+
+The same clean clone went on with ``make views`` and gave r36's tree database byte for byte; it was stopped in global route for the landing.
+
 Not run on r36: ``make signoff`` from a clean checkout to the end.
