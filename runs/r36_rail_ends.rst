@@ -185,6 +185,6 @@ A clean clone of ccdada4 built with ``make place`` at 7 threads from an empty bu
 
 ``make kit-drc-full`` (the kit's main and extra rules with the SRAMs' layout, 7 processes, 89 minutes) on r36's GDS: no marker outside the SRAMs, and the 6,144 off-grid pin markers of the 8 SRAMs equal to their masters alone.
 
-The same clean clone went on with ``make views`` and gave r36's tree database byte for byte; it was stopped in global route for the landing.
+The same clean clone went on with ``make views`` and gave r36's tree and global-route databases byte for byte; it was stopped in detailed route for the landing.
 
 Not run on r36: ``make signoff`` from a clean checkout to the end.
